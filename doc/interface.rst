@@ -1,0 +1,455 @@
+Pauraque-SPF interface
+======================
+
+Pauraque-SPF filters tuples against up to ``QUERIES`` range queries at once
+(64 in this build, set in package ``spf_pkg``). Tuples arrive four to a beat
+on ``s_axis`` and leave as one match beat on ``m_axis`` for every tuple beat,
+in order. Configuration, the query-set swap, memory BIST and readback use
+command beats on the same input stream. Everything on this page is seen at
+the top-level ports, and a testbench can be written from it alone.
+
+All ports are synchronous to the rising edge of ``clk``. An edge is named by
+the rising edge of ``clk`` at which a value is sampled. A handshake on an
+AXI4-Stream port happens at an edge that samples both ``tvalid`` and
+``tready`` high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.35 GHz in functional and BIST use, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, at least 16 cycles long
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - Tuple beat: four slots of 128 bits. Command beat: see `Command beats`_
+   * - ``s_axis_tkeep``
+     - in
+     - 64
+     - Tuple beat: 16 bits a slot, all set (slot holds a tuple) or all clear (slot empty). Ignored on command beats
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - 1 marks a command beat, 0 a tuple beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - Tuple beat: end of packet, copied to the match beat. Ignored on command beats
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - A register ANDed with ``rst_n``, so that no beat is accepted at an edge that samples reset
+   * - ``m_axis_tdata``
+     - out
+     - 256
+     - Match beat: slot k at bits 64k+63 to 64k. Readback beat: see `Readback packets`_
+   * - ``m_axis_tkeep``
+     - out
+     - 32
+     - Match beat: 8 bits a slot, all set where the tuple slot held a tuple. Readback beat: all set
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - 1 marks a readback beat, 0 a match beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - Match beat: copy of the tuple beat's ``s_axis_tlast``. Readback beat: set on the last beat of the packet
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - From a register
+   * - ``m_axis_tready``
+     - in
+     - 1
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan test. Static in functional and BIST use. ``scan_out`` is low while it is 0
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the scan chains. Static (0) in functional and BIST use
+   * - ``scan_in``
+     - in
+     - 76
+     - Chain inputs: chains 0 to 11 in the top, chains 12+16n to 27+16n in lane n
+   * - ``scan_out``
+     - out
+     - 76
+     - Chain outputs, numbered as ``scan_in``
+
+Tuple beats
+-----------
+
+A tuple beat (``s_axis_tuser`` = 0) holds four slots. Slot k holds the six
+20-bit dictionary codes of one tuple, column c at bits 128k+20c+19 to
+128k+20c. Bits 128k+127 to 128k+120 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s_axis_tkeep`` bits 16k+15 to 16k
+     - Slot k
+   * - all set
+     - holds a tuple, which is filtered and counted
+   * - all clear
+     - empty
+   * - any other pattern
+     - malformed: treated as empty and counted in the status field ``malformed_slots``
+
+Every tuple beat gives exactly one match beat, empty slots included, in the
+order the tuple beats were accepted.
+
+Filtering
+---------
+
+The active query set consists of, for each column c (0 to 5), an accept
+matrix ``A[c]`` of 256 rows of ``QUERIES`` bits, an edge matrix ``E[c]`` of
+256 rows of 2 x ``QUERIES`` bits, a low bound ``lo[c][q]`` and a high bound
+``hi[c][q]`` of 12 bits for each query q, and the active query mask ``M`` of
+``QUERIES`` bits.
+
+For a code x of column c, let b = x[19:12] and r = x[11:0], and for query q let
+a = ``A[c][b][q]``, l = ``E[c][b][q]`` and u = ``E[c][b][QUERIES+q]``. The
+column result is::
+
+    col[c][q] = a | ((l | u) & (!l | r >= lo[c][q]) & (!u | r <= hi[c][q]))
+
+Both comparisons are unsigned and inclusive. The match bit of query q for a
+tuple in a slot that holds one is::
+
+    match[q] = M[q] & col[0][q] & col[1][q] & ... & col[5][q]
+
+For an empty or malformed slot every match bit is 0.
+
+Software encodes an inclusive range [L, H] of 20-bit codes for query q and
+column c as follows (bL = L[19:12], bH = H[19:12]):
+
+* rows bL < b < bH have a = 1 and l = u = 0,
+* if bL = bH, row bL has a = 0, l = u = 1, with ``lo`` = L[11:0] and ``hi`` = H[11:0],
+* otherwise row bL has l = 1 with ``lo`` = L[11:0], and row bH has u = 1 with ``hi`` = H[11:0],
+* every other row has a = l = u = 0.
+
+A column without a predicate for query q has a = 1 in every row. The encoding
+gives exactly the codes L to H, an equality predicate (L = H) included.
+
+Match beats
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``m_axis_tdata`` bits 64k+63 to 64k
+     - match bits of slot k, query q at bit 64k+q. Bits 64k+63 to 64k+``QUERIES`` are 0
+   * - ``m_axis_tkeep`` bits 8k+7 to 8k
+     - all set if slot k held a tuple, else all clear
+   * - ``m_axis_tlast``
+     - copy of the tuple beat's ``s_axis_tlast``
+   * - ``m_axis_tuser``
+     - 0
+
+Command beats
+-------------
+
+A command beat (``s_axis_tuser`` = 1) is a single beat. Its ``s_axis_tkeep``
+and ``s_axis_tlast`` are ignored, and it does not end or start a tuple
+packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``s_axis_tdata``
+     - Field
+   * - 7 to 0
+     - ``opcode``
+   * - 15 to 8
+     - ``index``: matrix row (0 to 255) or query (0 to ``QUERIES`` - 1)
+   * - 18 to 16
+     - ``column`` (0 to 5)
+   * - 24
+     - ``clear`` (counter read only)
+   * - 511 to 256
+     - ``payload``
+
+Other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - Opcode
+     - Name
+     - Stops ingress
+     - Action
+   * - 0x01
+     - ``STAGE_ACCEPT``
+     - no
+     - Staging accept matrix of ``column``, row ``index`` := ``payload`` bits ``QUERIES``-1 to 0
+   * - 0x02
+     - ``STAGE_EDGE``
+     - no
+     - Staging edge matrix of ``column``, row ``index`` := ``payload`` bits 2 x ``QUERIES``-1 to 0 (lower-bound flags of queries 0 to ``QUERIES``-1, then upper-bound flags)
+   * - 0x03
+     - ``STAGE_BOUNDS``
+     - no
+     - Staging bounds of query ``index`` := ``payload`` bits 143 to 0. Column c's ``lo`` is at bits 24c+11 to 24c and its ``hi`` at bits 24c+23 to 24c+12
+   * - 0x04
+     - ``STAGE_MASK``
+     - no
+     - Staging query mask := ``payload`` bits ``QUERIES``-1 to 0
+   * - 0x10
+     - ``SWAP``
+     - yes
+     - Copies the whole staging set (both matrices of every column, all bounds, the mask) into the active set
+   * - 0x20
+     - ``BIST``
+     - yes
+     - Tests all 61 memories, clears the active query mask, and returns one status beat
+   * - 0x30
+     - ``READ_COUNTERS``
+     - yes
+     - Returns the match counters; with ``clear`` = 1 each counter is cleared as it is read
+   * - 0x40
+     - ``READ_STATUS``
+     - yes
+     - Returns one status beat
+
+A command with any other opcode, a ``STAGE_ACCEPT`` or ``STAGE_EDGE`` with
+``column`` above 5, or a ``STAGE_BOUNDS`` with ``index`` of ``QUERIES`` or more
+is rejected: it has no effect, does not stop the ingress, and is counted in
+the status field ``rejected_commands``. ``STAGE_MASK`` and the stopping
+commands ignore ``index`` and ``column``.
+
+The staging set is written only by ``STAGE_*`` commands and by BIST, and read
+only by ``SWAP``. A swap leaves it unchanged, so a second swap copies the same
+set again.
+
+Stopping commands and the ingress
+---------------------------------
+
+When a stopping command is accepted at edge H, ``s_axis_tready`` is low in
+the cycle after H, so no beat is accepted after it until the command has
+taken effect. The next value of ``s_axis_tready`` is computed from the beat
+at the port in the cycle that accepts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Command
+     - ``s_axis_tready`` rises again
+   * - ``SWAP``
+     - once the whole new set is active, so the first tuple accepted afterwards is filtered with the new set
+   * - ``BIST``
+     - once the status beat that reports the run has entered the output queue
+   * - ``READ_COUNTERS``, ``READ_STATUS``
+     - once the last beat of the readback packet has entered the output queue
+
+A readback is taken after the match beats of every tuple accepted before the
+command have been counted and queued, and no tuple is accepted until the
+packet has been queued. Counters therefore hold still while they are read,
+a read with ``clear`` is atomic, and the counts cover exactly the tuples
+accepted before the command. A readback packet leaves ``m_axis`` after the
+match beats of all earlier tuple beats and before those of all later ones.
+
+The swap stall, the number of edges after H at which ``s_axis_tready`` is
+sampled low, is at most 350 (about 262 in this design). BIST takes at most
+16,000 cycles from H to the status beat on ``m_axis`` (about 7,800).
+
+Readback packets
+----------------
+
+Readback beats have ``m_axis_tuser`` = 1 and ``m_axis_tkeep`` all set, and
+``m_axis_tlast`` marks the last beat of a packet.
+
+``READ_COUNTERS`` returns ``QUERIES``/4 beats (16). Beat j holds the counters
+of queries 4j to 4j+3, query 4j+i at bits 64i+47 to 64i. Bits 64i+63 to
+64i+48 are 0.
+
+``READ_STATUS`` and ``BIST`` return one status beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Bits
+     - Field
+     - Value
+   * - 63 to 0
+     - ``active_mask``
+     - active query mask ``M``, zero above ``QUERIES``-1
+   * - 124 to 64
+     - ``bist_fail``
+     - fail flag of memory m (see `Memory numbering`_) at bit 64+m, from the last BIST run
+   * - 127 to 125
+     - reserved
+     - 0
+   * - 143 to 128
+     - ``bist_cycles``
+     - edges from the last BIST command's handshake to the edge at which its status beat entered the output queue
+   * - 159 to 144
+     - ``swap_stall``
+     - stall of the last swap, as defined above
+   * - 175 to 160
+     - ``malformed_slots``
+     - tuple slots with a malformed ``tkeep`` pattern, saturating at 65,535
+   * - 191 to 176
+     - ``rejected_commands``
+     - rejected command beats, saturating at 65,535
+   * - 199 to 192
+     - ``queries``
+     - ``QUERIES``
+   * - 200
+     - ``bist_ran``
+     - a BIST run has completed since reset
+   * - 255 to 201
+     - reserved
+     - 0
+
+All status fields are 0 after reset. ``bist_fail`` and ``bist_cycles`` are
+cleared when a BIST command starts.
+
+Match counters
+--------------
+
+Each query has a 48-bit match counter, cleared by reset. For every match beat
+it is increased by the number of slots whose final match bit for the query
+is 1, and it wraps at 2^48. Swap and BIST leave the counters unchanged.
+
+Memory numbering
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Number m
+     - Words x bits
+   * - lane n, column c, accept matrix
+     - 12n + c
+     - 256 x ``QUERIES``
+   * - lane n, column c, edge matrix
+     - 12n + 6 + c
+     - 256 x 2 ``QUERIES``
+   * - staging, column c, accept matrix
+     - 48 + c
+     - 256 x ``QUERIES``
+   * - staging, column c, edge matrix
+     - 54 + c
+     - 256 x 2 ``QUERIES``
+   * - staging bounds
+     - 60
+     - 64 x 256
+
+BIST
+----
+
+BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
+at the clock rate on every memory over its own depth, with all-zero and
+all-one words. It runs in three power groups in turn: lanes 0 and 1, lanes 2
+and 3, then the staging memories. A memory whose read data ever differs from
+the expected word has its ``bist_fail`` bit set. BIST overwrites every memory,
+lane and staging alike, and clears the active query mask, so every match bit
+is 0 until the staging set has been written again and swapped. The bounds
+held in flip-flops and the staging mask are not changed by BIST.
+
+Latency and throughput
+----------------------
+
+A tuple beat accepted at edge H is handshaked on ``m_axis`` at edge H+6 when
+the output queue is empty and ``m_axis_tready`` is high. While
+``m_axis_tready`` stays high from the acceptance of a beat until its
+handshake, the beat takes at most 7 cycles, also after an earlier stall of
+``m_axis``. The block accepts one tuple beat every cycle (four tuples) for as
+long as ``m_axis_tready`` is high.
+
+The output queue and the path to it hold 8 beats. A credit counter in the
+ingress allows at most 8 beats that have been accepted or generated but not
+yet handshaked on ``m_axis``. A tuple beat takes a credit when it is accepted,
+a readback beat when it enters the queue, and each returns it one cycle after
+its ``m_axis`` handshake. The count is the length of the loop from acceptance
+to handshake (6) plus the handshake register and the return (2), so a full
+queue never forces a lane to stall and an ``m_axis`` stall is absorbed.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 16 consecutive edges. Let L be the
+first edge that samples it low and R the first edge that samples it high
+again.
+
+* ``s_axis_tready`` is low from before edge L until after edge R+3. Its
+  register is cleared at every edge that samples ``rst_n`` low, and the
+  port is ANDed with ``rst_n``, so no ``s_axis`` handshake happens at an edge
+  that samples ``rst_n`` low. It is first high in the cycle after edge R+4,
+  and the first beat can be accepted at edge R+5.
+* ``m_axis_tvalid`` is low after edge L. A beat handshaked on ``m_axis`` at or
+  before L is delivered. Every beat accepted before L and not handshaked by L
+  is discarded, and every command accepted before L that has not completed is
+  abandoned.
+* Reset clears the active query mask, the staging mask, every match counter
+  and status field, the output queue and every pipeline stage. The contents
+  of the 61 memories and the bounds flip-flops are kept, but the active mask
+  is 0, so no output depends on them until the next swap.
+
+The minimum length covers the two-stage reset pipeline to the lanes and the
+lanes' own four-stage tuple pipeline (the last beat accepted before L leaves
+the lane at L+4), with every stage seeing reset for at least 8 edges.
+
+Resources shared by requests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Staging write, then ``SWAP``
+     - The swap copies every staging write accepted before it
+   * - Two writes to one staging row
+     - The later one is kept
+   * - ``SWAP`` and tuples
+     - Tuples accepted before the swap use the old set, tuples after it the new set, none a mixture
+   * - Counter increment and ``READ_COUNTERS``
+     - The counts cover exactly the tuples accepted before the command. With ``clear``, counts of later tuples start from 0
+   * - ``BIST`` and tuples
+     - Tuples accepted before the command are filtered and counted with the old set. Tuples accepted after it match nothing until the next swap
+   * - ``BIST`` and staging
+     - BIST destroys the staging contents. Staging writes accepted after the BIST command are kept
+   * - Backpressure and readback
+     - Each readback beat waits for a credit. A long ``m_axis`` stall delays the packet and does not lose a beat
+   * - Reset and traffic
+     - As in `Reset`_
+   * - Command beat inside a tuple packet
+     - Allowed. Framing of the tuple packet by ``tlast`` is unchanged
+
+Test
+----
+
+In scan test ``test_mode`` is 1 and ``clk`` runs at 100 MHz. With
+``scan_en`` = 1 every flip-flop shifts, chain i from ``scan_in[i]`` to
+``scan_out[i]``. The scan map lists each chain's length and its first and
+last flip-flop. Each chain inverts an odd or even number of times, as the map
+states. ``scan_en`` and ``test_mode`` are never registered inside the block.
