@@ -1,0 +1,143 @@
+# Pauraque-SPF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# Levels and folders
+LANE_BUILD := $(CURDIR)/build/lane
+TOP_BUILD := $(CURDIR)/build/top
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_SDC := $(CURDIR)/constraints/spf_lane.sdc
+TOP_SDC := $(CURDIR)/constraints/spf_top.sdc
+LANE_SYNTH := $(LANE_BUILD)/synth
+TOP_SYNTH := $(TOP_BUILD)/synth
+LANE_NETLIST := $(LANE_SYNTH)/spf_lane.v
+TOP_NETLIST := $(TOP_SYNTH)/spf_top.v
+SIM_BUILD := $(CURDIR)/build/sim
+SIGNOFF ?= signoff
+
+# Read the source lists from the design descriptions
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
+LANE_RTL := $(call design_list,designs/spf_lane.json,["files"])
+TOP_RTL := $(call design_list,designs/spf_top.json,["files"])
+BENCH_FILE_LIST := tb/bench.f
+
+# Run a stage only when its inputs change
+# The stamp holds a sha256 over the input files and the command, so a stage is redone when their content changes, whatever the dates say.
+stage_hash = { sha256sum $(sort $(patsubst $(CURDIR)/%,%,$(2))) && printf '%s' '$(subst ','\'',$(subst $(CURDIR)/,,$(3)))'; } | sha256sum | cut -c1-64
+define run_stage
+	@mkdir -p $(@D)
+	@hash=$$($(stage_hash)); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running, log in $(@D)/$(1).log"; \
+	  rm -f $@; \
+	  $(3) 2>&1 | tee $(@D)/$(1).log && echo "$$hash" > $@; \
+	fi
+endef
+
+# Targets that the layout fragments extend
+ALL_TARGETS := synth-lane synth-top sim
+CI_TARGETS := check early
+ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
+ALL_TARGETS += xcheck
+endif
+
+.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check FORCE
+
+FORCE:
+
+# Synthesize the lane
+LANE_SYNTH_STAMP := $(LANE_SYNTH)/synth.sha256
+LANE_SYNTH_COMMAND = $(SYNTH_RUN) -top spf_lane -out $(LANE_SYNTH) -sdc $(LANE_SDC) -files "$(LANE_RTL)"
+
+synth-lane: $(LANE_SYNTH_STAMP)
+
+$(LANE_SYNTH_STAMP): FORCE
+	$(call run_stage,synth,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(LANE_SYNTH_COMMAND))
+
+$(LANE_NETLIST): $(LANE_SYNTH_STAMP) ;
+
+# Synthesize the top with the lane as a black box
+# The lane's slow timing view and abstract are read once the lane layout has written them.
+TOP_SYNTH_STAMP := $(TOP_SYNTH)/synth.sha256
+LANE_TIMING_VIEW = $(wildcard $(LANE_VIEWS)/spf_lane_SS.lib)
+LANE_ABSTRACT = $(wildcard $(LANE_VIEWS)/spf_lane.lef)
+TOP_SYNTH_COMMAND = $(SYNTH_RUN) -top spf_top -out $(TOP_SYNTH) -sdc $(TOP_SDC) -blackbox spf_lane \
+  -block_lib "$(LANE_TIMING_VIEW)" -block_lef "$(LANE_ABSTRACT)" -files "$(TOP_RTL)"
+
+synth-top: $(TOP_SYNTH_STAMP)
+
+$(TOP_SYNTH_STAMP): FORCE
+	$(call run_stage,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_TIMING_VIEW) $(LANE_ABSTRACT),$(TOP_SYNTH_COMMAND))
+
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP) ;
+
+# Build the two-state bench
+# The bench runs from the project root, each run with the clock period appended last, as sign-off runs it. The simulator's closing lines start with a dash and are not the bench's.
+BENCH_SOURCES = $(shell sed -e '/^+/d' -e 's|$${FLOW_HOME}|$(FLOW_HOME)|' $(BENCH_FILE_LIST))
+BENCH_PLUSARGS = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/spf_top.json"))["bench"]["plusargs"]))' | tr ' ' '~')
+SIM_STAMP := $(SIM_BUILD)/bench.sha256
+SIM_COMMAND = $(call sim2_build,spf_tb,$(BENCH_FILE_LIST),$(SIM_BUILD)/obj)
+
+$(SIM_STAMP): FORCE
+	$(call run_stage,build,$(BENCH_FILE_LIST) $(BENCH_SOURCES),$(SIM_COMMAND))
+
+sim: $(SIM_STAMP)
+	@set -f; failed=0; \
+	for run in $(BENCH_PLUSARGS); do \
+	  args="$${run//\~/ }"; \
+	  name=$$(echo "$${args//+/}" | tr ' ' ','); \
+	  $(SIM_BUILD)/obj/spf_tb $$args +period_ns=0.740 > $(SIM_BUILD)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(SIM_BUILD)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/$$name.log; then \
+	    echo "sim: $$name passed"; \
+	  else \
+	    echo "sim: $$name FAILED, see $(SIM_BUILD)/$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Run the four-state bench
+# The clock gate cell needs the kit's model here.
+XCHECK_SOURCES = $(addprefix $(CURDIR)/,$(TOP_RTL) $(wildcard sim/macros/*.sv) tb/spf_xcheck_tb.sv) \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	cd $(SIM_BUILD)/xcheck && $(call sim4_run,spf_xcheck_tb,1,$(XCHECK_SOURCES)) 2>&1 | tee xcheck.log
+
+# Check constraints and taps before routing
+# Each level is checked on its placed DEF once the layout has one, else on its synthesized netlist.
+early: early-lane early-top
+
+early-lane: $(LANE_NETLIST)
+	$(SIGNOFF) run signoff/spf_lane.toml --early $(firstword $(wildcard $(LANE_PLACED_DEF)) $(LANE_NETLIST))
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/spf_top.toml --early $(firstword $(wildcard $(TOP_PLACED_DEF)) $(TOP_NETLIST))
+
+# Check the lock, the design description and the bench
+check:
+	$(SIGNOFF) run signoff/spf_top.toml --only lock,design,bench
+
+# Layout of each level
+-include flow/lane/lane.mk
+-include flow/top/top.mk
+
+LANE_PLACED_DEF ?= $(LANE_RESULTS)/3_place.odb.def
+TOP_PLACED_DEF ?= $(TOP_RESULTS)/3_place.odb.def
+ifneq ($(wildcard flow/lane/lane.mk),)
+ALL_TARGETS += place-lane
+endif
+ifneq ($(wildcard flow/top/top.mk),)
+ALL_TARGETS += place-top
+endif
+
+# Everything that exists
+all: $(ALL_TARGETS)
+
+ci: $(CI_TARGETS)

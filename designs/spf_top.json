@@ -1,0 +1,82 @@
+{
+  "top": "spf_top",
+  "files": [
+    "rtl/spf_pkg.sv",
+    "rtl/spf_clock_gate.sv",
+    "rtl/spf_collar.sv",
+    "rtl/spf_sram_256x64.sv",
+    "rtl/spf_sram_256x128.sv",
+    "rtl/spf_bist_ctrl.sv",
+    "rtl/spf_column.sv",
+    "rtl/spf_merge.sv",
+    "rtl/spf_lane.sv",
+    "rtl/spf_sram_64x256.sv",
+    "rtl/spf_ingress.sv",
+    "rtl/spf_cmd_decode.sv",
+    "rtl/spf_staging.sv",
+    "rtl/spf_swap.sv",
+    "rtl/spf_distributor.sv",
+    "rtl/spf_collector.sv",
+    "rtl/spf_bist_seq.sv",
+    "rtl/spf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.74,
+      "target_ns": 0.74
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "spf_tb",
+    "files": [
+      "model/spf_model.sv",
+      "tb/spf_stimulus.sv",
+      "tb/spf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=swap",
+      "+test=bist",
+      "+test=bist_fault +stuck_macro=u_lane2.g_column[3].u_column.u_edge_ram +stuck_bit=5",
+      "+test=readback",
+      "+test=after_stop",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/spf_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "spf_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/spf_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,54 @@
+include = "signoff/spf_lane.limits.toml"
+design = "designs/spf_lane.json"
+
+[vars]
+flow = "build/lane/flow/results/asap7/spf_lane/base"
+
+[files]
+synth = "build/lane/synth/spf_lane.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spf_lane.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/spf_lane.sdc"]
+vars = { sdc_mode = "bist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spf_lane.sdc"]
+vars = { sdc_mode = "shift" }
+
+# Lane port budgets: the top keeps 65% of the period outside the lane, 50% at the test ports
+[[timing.port]]
+name = ["rst_n", "tuple_*", "cfg_*", "bist_*", "match_*"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
