@@ -404,8 +404,10 @@ again.
   port is ANDed with ``rst_n``, so no ``s_axis`` handshake happens at an edge
   that samples ``rst_n`` low. It is first high in the cycle after edge R+4,
   and the first beat can be accepted at edge R+5.
-* ``m_axis_tvalid`` is low after edge L. A beat handshaked on ``m_axis`` at or
-  before L is delivered. Every beat accepted before L and not handshaked by L
+* ``m_axis_tvalid`` is low after edge L, because its register and the output
+  queue are cleared at every edge that samples ``rst_n`` low, like the
+  ``s_axis_tready`` register. A beat handshaked on ``m_axis`` at or before L
+  is delivered. Every beat accepted before L and not handshaked by L
   is discarded, and every command accepted before L that has not completed is
   abandoned.
 * Reset clears the active query mask, the staging mask, every match counter
@@ -413,9 +415,10 @@ again.
   of the 61 memories and the bounds flip-flops are kept, but the active mask
   is 0, so no output depends on them until the next swap.
 
-The minimum length covers the two-stage reset pipeline to the lanes and the
-lanes' own four-stage tuple pipeline (the last beat accepted before L leaves
-the lane at L+4), with every stage seeing reset for at least 8 edges.
+Reset reaches the lane registers three edges after L, through the top's
+reset register, one register stage per lane in the top and one at the lane
+edge, and one edge of reset clears every stage. The minimum of 16 edges keeps
+a wide margin over those 4 edges for the chip's own reset distribution.
 
 Resources shared by requests
 ----------------------------

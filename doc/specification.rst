@@ -1,0 +1,786 @@
+Pauraque-SPF specification
+==========================
+
+Pauraque-SPF filters a stream of tuples against up to ``QUERIES`` range
+queries at once (64 in this build). Each tuple carries six 20-bit dictionary
+codes, one for each column. The top 8 bits of a code (the bucket) select one
+row of two matrices for that column. The accept matrix marks the queries that
+accept the whole bucket, and the edge matrix marks the queries whose lower or
+upper bound falls inside it. In an edge bucket the low 12 bits of the code are
+compared with the bound of the query. Four lanes each take one tuple a cycle,
+so the block filters four tuples a cycle at 1.35 GHz (period 0.740 ns) on
+ASAP7.
+
+The behaviour at the ports is specified in *Pauraque-SPF interface*, which
+you should read first.
+
+For a code x of column c, with bucket b = x[19:12] and offset r = x[11:0],
+and for query q with a = ``A[c][b][q]``, l = ``E[c][b][q]`` and
+u = ``E[c][b][QUERIES+q]``, the column result is::
+
+    col[c][q] = a | ((l | u) & (!l | r >= lo[c][q]) & (!u | r <= hi[c][q]))
+
+Both comparisons are unsigned and inclusive. Software clears a in each edge
+bucket, so a range that starts and ends in one bucket (an equality predicate
+included) sets l and u in that row and is decided by the two comparisons
+alone. The encoding is given in *Pauraque-SPF interface*, Filtering. The match
+bit of a query is the AND of its six column results and of the active query
+mask.
+
+Units and pipeline
+------------------
+
+The block consists of the top ``spf_top`` and four instances of the hardened
+lane ``spf_lane``. Each unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Module
+     - Instance
+     - Function
+   * - ``spf_ingress``
+     - ``u_ingress``
+     - Port registers of ``s_axis``, beat classification, and the credit counter that drives ``s_axis_tready``
+   * - ``spf_cmd_decode``
+     - ``u_cmd_decode``
+     - Turns command beats into staging writes, swap and BIST starts, and counter and status reads
+   * - ``spf_staging``
+     - ``u_staging``
+     - The 13 staging macros (``g_column[c].u_accept_ram``, ``g_column[c].u_edge_ram``, ``u_bounds_ram``) and the staging mask
+   * - ``spf_swap``
+     - ``u_swap``
+     - Drains the lanes, reads the staging set row by row onto the broadcast bus, and counts the stall
+   * - ``spf_distributor``
+     - ``u_distributor``
+     - Sends slot k with its valid bit to lane k. It holds wiring and buffers, no register
+   * - ``spf_collector``
+     - ``u_collector``
+     - Output queue and output register, active query mask, the 48-bit match counters and readback
+   * - ``spf_bist_seq``
+     - ``u_bist_seq``
+     - Runs the three BIST power groups in turn and gathers the 61 fail flags
+   * - ``spf_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - Six columns and the merge
+   * - ``spf_column``
+     - ``g_column[c].u_column``
+     - Accept and edge macros behind collars, 64 pairs of 12-bit bounds in clock-gated flip-flops, 128 comparators and the column result
+   * - ``spf_merge``
+     - ``u_merge``
+     - ANDs the six column results into the match register
+   * - ``spf_bist_ctrl``
+     - ``u_bist_ctrl`` in each lane and in ``u_staging``
+     - Generates March C- for the macros of its level
+   * - ``spf_clock_gate``
+     - one for each query in each column
+     - Wraps ``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``
+
+The tuple path is counted in rising edges from the edge at which the beat is
+handshaked on ``s_axis`` (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Edge
+     - Register
+     - Level
+   * - 0
+     - Ingress port register
+     - top
+   * - 1
+     - Lane tuple register at the lane pins, reached through the distributor
+     - lane
+   * - 2
+     - Macros sample the bucket address. The offset is delayed one stage
+     - lane
+   * - 3
+     - Read registers take the macro data. Comparator results are registered
+     - lane
+   * - 4
+     - Column results are ANDed into the match register
+     - lane
+   * - 5
+     - Output register on ``m_axis``, loaded from the lane match registers while the queue is empty
+     - top
+   * - 6
+     - Match beat handshaked on ``m_axis`` when ``m_axis_tready`` is high
+     -
+
+Latency is therefore 6 cycles against the limit of 7. The spare cycle is held
+in reserve for a register in the distributor. It is added only if placed
+timing of the crossing from the ingress to the far lane (about 540 um) cannot
+close in one cycle. The lanes never stall.
+
+Output queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Backpressure on ``m_axis_tready`` is absorbed in the output queue, which
+together with the output register holds 8 beats. The credit counter in the
+ingress allows 8 beats that have been accepted or generated and whose credit
+has not yet come back.
+
+* A tuple beat takes a credit when it is accepted.
+* A readback beat waits for a free credit and takes it as it enters the output
+  queue, in the same way as a tuple beat. Without this, a long counter
+  readback could fill the queue and leave no room for the match beats of the
+  tuples accepted after it.
+* Each beat returns its credit one cycle after its ``m_axis`` handshake.
+
+The count of 8 equals the length of the credit loop. A beat accepted at edge
+H is handshaked at H+6 at the earliest, the handshake is registered at H+7,
+and the credit can be used for an acceptance at H+8. Eight credits therefore
+sustain one beat a cycle. A beat accepted while ``m_axis_tready`` is high
+finds at most 7 credited beats ahead of it, which leave at one a cycle, so it
+is handshaked by H+7. More credits would let a short ``m_axis`` stall leave
+extra beats in the queue, and latency would then stay above 7 while
+``m_axis_tready`` is high.
+
+Memories
+--------
+
+The block contains 61 ASAP7 fakeram macros. Their LEF and Liberty files are in
+the PDK platform (``$FLOW_HOME/platforms/asap7``). The Liberty views are
+typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 16 28
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Wrapper
+   * - Accept matrix, lane and staging
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 24 + 6
+     - ``spf_sram_256x64``
+   * - Edge matrix, lane and staging
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 24 + 6
+     - ``spf_sram_256x128``
+   * - Staging bounds
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - ``spf_sram_64x256``
+
+The macros have the ports ``clk``, ``ce_in``, ``we_in``, ``addr_in``,
+``wd_in`` and ``rd_out``, and no bit mask. Read data leaves the macro after
+the edge that samples the address. Each macro sits inside a wrapper, and its
+instance in the wrapper is ``u_macro``. The wrapper adds the collar:
+
+* one 2:1 multiplexer level, selected by ``bist_mode``, in front of each
+  macro input,
+* the functional read register, which loads ``rd_out`` at each edge and is
+  also the BIST capture register,
+* a comparison of that register with the expected word one cycle later, into
+  a sticky fail flag.
+
+Read data therefore lands in its functional register in the cycle it leaves
+the macro, and the collar adds no register to the tuple path.
+
+The simulator uses the models in ``sim/macros``, which keep the module
+names of the PDK. The Verilog model of the PDK ORs write data into the word
+and gives X when ``ce_in`` is low, and ``fakeram7_64x256`` ships as an empty
+stub.
+
+Query-set swap
+--------------
+
+Commands write the next query set into the staging copy while the lanes filter
+with the current one. A ``SWAP`` command stops the ingress, lets the lane
+pipelines drain, then reads staging row r (0 to 255) from all 12 matrix
+macros in one cycle and broadcasts it to the four lanes. The bounds of query
+r travel on the same bus during rows 0 to 63. Each lane writes the row into
+both macros of each column and loads the bounds flip-flops of query r in
+all six columns. The same swap loads the active query mask from the staging
+mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Lane port
+     - Bits
+   * - Row address
+     - ``cfg_row``
+     - 8
+   * - Matrix row, 6 x (64 + 128)
+     - ``cfg_accept``, ``cfg_edge``
+     - 1,152
+   * - Query
+     - ``cfg_query``
+     - 6
+   * - Bounds, 6 x (12 + 12)
+     - ``cfg_bound``
+     - 144
+   * - Valid bits
+     - ``cfg_row_valid``, ``cfg_bound_valid``
+     - 2
+   * - Total
+     -
+     - 1,312
+
+The swap bus register in the top drives the bus at edge t, the lane bus input
+register takes it at t+1, and the lane writes the row and loads the bounds at
+t+2. ``cfg_row_valid`` is never high while tuples are in a lane pipeline.
+
+The stall, as defined in *Pauraque-SPF interface*, Stopping commands and the
+ingress, is derived below for a ``SWAP`` accepted at edge H.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - H-1
+     - Last tuple before the swap accepted. It samples the lane macros at H+1 and the old bounds at H+2
+   * - H+3
+     - ``u_swap`` starts, after the command has been registered in ``u_ingress`` and decoded
+   * - H+4
+     - Staging row 0 addressed
+   * - H+8
+     - Row 0 written in the lanes (staging read register, swap bus register, lane bus input register, write)
+   * - H+260
+     - ``u_swap`` signals the end as the bus takes row 254
+   * - H+262
+     - First tuple after the swap accepted, one edge after ``u_ingress`` has seen the end
+   * - H+263
+     - Row 255 written in the lanes
+   * - H+264
+     - The first new tuple samples the lane macros, one edge after the last write
+
+The stall is then 261 edges (H+1 to H+261) against the limit of 350. The
+lanes have drained before the first write at H+8, because the last old tuple
+used the macros and bounds at H+2. The end of the swap is signalled two rows
+early, so the first new tuple overlaps the last two row writes and still
+reads the new set.
+
+BIST
+----
+
+BIST runs March C- over the depth of each macro: up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0. That is 10 operations an address, or 2,560
+cycles for 256 words. The controller ``spf_bist_ctrl`` in each lane tests its
+12 macros in parallel, and the one in the top its 13. The 64-word bounds
+macro receives ``ce & (addr[7:6] == 0)`` and ``we`` likewise, so it runs the
+same elements in the same order over its 64 words and is not addressed
+past row 63. A collar counts a check only if its macro was read two edges
+earlier, so the bounds collar ignores the checks of words 64 to 255, where its
+read register holds no defined word.
+
+The sequencer runs three power groups in turn: lanes 0 and 1, lanes 2 and 3,
+then the staging macros. For each lane group it raises ``bist_mode``, waits
+at least 4 cycles so that the select can reach the 1,272 collar
+multiplexers of each lane, pulses ``bist_start``, and waits for ``bist_done``. It then
+collects ``bist_fail`` and lowers ``bist_mode``. The staging group runs the
+same steps on the controller in the top, without the lane edge registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step in each group
+     - Cycles
+   * - ``bist_mode`` to ``bist_start``
+     - 4
+   * - ``bist_start`` registered at the lane edge, controller started
+     - 2
+   * - March C-, 10 x 256
+     - 2,560
+   * - Last read through the read register into the fail flag
+     - 3
+   * - ``bist_done`` registered at the lane edge and seen by the sequencer
+     - 2
+   * - Group total
+     - about 2,571
+
+Three groups take about 7,713 cycles. With the command decode, the mask clear
+and the status beat, a run takes about 7,750 cycles from the command's
+handshake to the status beat, against the limit of 16,000. The status field
+``bist_cycles`` reports the figure of each run.
+
+``bist_mode`` is switched by a register at full speed, so the ``func`` mode
+times the collar select together with both collar inputs. The ``bist`` mode
+holds the select at BIST by case analysis and times the controller paths.
+BIST overwrites all 61 macros, so you must load and swap the query set again
+after it.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``), which has no asynchronous
+reset, so all resets in the block are synchronous. Clock gates are ICG cells
+whose test enable is ``scan_en``. A lane has 16 chains and the top 12, each
+under 900 flip-flops. The chains are numbered in *Pauraque-SPF interface*,
+Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Lane flip-flops
+     - Planned
+     - Synthesized
+   * - Bounds, 6 x 64 x 24
+     - 9,216
+     - not yet run
+   * - Broadcast bus input register
+     - 1,312
+     - not yet run
+   * - Read registers, 6 x 192
+     - 1,152
+     - not yet run
+   * - Comparator results, 6 x 128
+     - 768
+     - not yet run
+   * - Tuple register, offset delay, match register, BIST and reset
+     - 450
+     - not yet run
+   * - Total
+     - 12,900
+     - not yet run
+   * - Flip-flops a chain (16 chains)
+     - 806
+     - not yet run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Top flip-flops
+     - Planned
+     - Synthesized
+   * - Output queue and output register, 8 x 291
+     - 2,328
+     - not yet run
+   * - Match counters, 64 x 48
+     - 3,072
+     - not yet run
+   * - Staging read registers, 6 x 192 + 256
+     - 1,408
+     - not yet run
+   * - Swap bus register
+     - 1,312
+     - not yet run
+   * - Ingress port register
+     - 579
+     - not yet run
+   * - Masks, status, commands, BIST and reset
+     - about 800
+     - not yet run
+   * - Total (at most 10,500)
+     - about 9,500
+     - not yet run
+   * - Flip-flops a chain (12 chains)
+     - about 790
+     - not yet run
+
+The lane chain ends are on the lane edge that faces the spine. ``scan_en`` and
+``test_mode`` are static nets from the top ports. They are buffered but not
+registered, and they have a budget in the ``shift`` mode. A registered
+``scan_en`` would be a scan flip-flop fed by its scan enable, and the
+first 0 shifted through it would drop scan enable for the whole lane.
+``scan_in`` and ``scan_out`` at the lane pins are the chain ends themselves.
+In the RTL the lane ``scan_out`` is tied to 0. The flip-flops are swapped for
+scan flip-flops after the floorplan, and the chains are stitched by location
+after a first global placement. The top forces ``scan_out`` low while
+``test_mode`` is 0.
+
+Clocking
+--------
+
+The block has one clock root, ``clk``, and the SDC clock is named ``clk`` in
+every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - Period
+     - Held by case analysis
+     - Timed
+   * - ``func``
+     - 0.740 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - Functional paths, the collar select and both collar inputs
+   * - ``bist``
+     - 0.740 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, collar select at BIST
+     - BIST controller paths through the collars
+   * - ``shift``
+     - 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - Scan chains and the test ports
+
+The clock pin is on the south edge at the channel between the south lanes.
+The trunk runs north up the channel to the middle of the spine, where the top
+tree starts. Each lane carries a tree of its own, so the top sees each lane clock
+pin with the insertion delay of the lane behind it. The top tree is balanced
+to that insertion delay, so top registers and lane registers are clocked
+together and the crossings see only skew. The lane insertion delay comes from
+the lane clock tree run (not yet run).
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay is not charged to them. The port registers must then lie
+within 30 ps of their mean arrival at each corner. Clock pin slew must not
+exceed 60 ps at the typical corner.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The external behaviour, with edges L
+and R, is given in *Pauraque-SPF interface*, Reset. Inside the block ``rst_n``
+passes through three register stages before the lane logic uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register
+     - Logic in reset at edges
+   * - ``s_axis_tready`` register, credit counter and ``m_axis_tvalid`` register, cleared from the ``rst_n`` pin
+     - L to R-1
+   * - Top reset register, for the rest of the top
+     - L+1 to R
+   * - One stage for each lane, in the top beside the lane pins
+     - none. The lane ``rst_n`` pin is sampled low at L+2 to R+1
+   * - Lane edge register, for the lane logic
+     - L+3 to R+2
+
+The registers cleared from the pin keep ``s_axis`` from accepting a beat at
+an edge that samples reset and take ``m_axis_tvalid`` low after edge L. The ``s_axis_tready`` port is
+also ANDed with ``rst_n``, which makes a path from the ``rst_n`` pin to the
+``s_axis_tready`` pin within one cycle. The ingress holds the
+``s_axis_tready`` register low until it loads 1 at edge R+4, so the first
+beat is accepted at R+5, two edges after the lanes left reset.
+
+The lane logic enters reset at L+3 and clears its four tuple stages at that
+edge. The top leaves reset at R+1 and must then find the lane match registers
+clear, so a reset of 3 edges would clear the block. The minimum of 16 edges
+holds each stage, the lane logic included, in reset for at least 8 more edges
+after the eight stages from the ingress port register through the lane to the
+top output register have been cleared.
+
+Macro contents and bounds survive reset. They cannot reach an output, because
+reset clears the active query mask, so the memories are usable again after
+the next swap.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - ``func``, ``bist``
+     - 0.740 ns (1.351 GHz), setup at SS 0.63 V 100 C, hold at FF
+   * - ``shift``
+     - 10 ns, same root
+   * - Uncertainty
+     - 22 ps setup, 8 ps hold, in every mode
+   * - Derate
+     - 5% on cells and nets, 10% on the macros, which have a typical view only
+   * - ``s_axis_*``
+     - 300 ps input and output delay
+   * - ``m_axis_*``
+     - 330 ps input and output delay, 8 fF load
+   * - Test ports in ``shift``
+     - 40% of the shift period (4 ns)
+   * - Other ports
+     - 40% of the period of the mode, driven by ``BUFx4_ASAP7_75t_R``, 4 fF load
+   * - Lane ports
+     - registered at the lane edge, budgets in `Lane port budgets`_
+
+Flat timing with extracted parasitics runs over the top and all four lane
+placements in all modes and corners, and must hold. The macro read path, from
+the clock through ``rd_out`` into the read register, is estimated at about
+310 ps of the 740 ps period from the typical view. Each timing exception
+has a written reason in the SDC, and only the case analysis of the mode table
+in `Clocking`_ is planned.
+
+The ``rst_n`` to ``s_axis_tready`` path is timed by the two port budgets and
+needs no exception. With 296 ps of input delay and 300 ps of output delay it
+leaves about 120 ps for the port buffers and the AND gate, so ``rst_n`` must be
+placed beside ``s_axis_tready``.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+**Open.** The figures in the table below come from the first top placement,
+which has not been run.
+
+Each functional lane port is registered inside the lane at its edge. The top
+register at the other end of the crossing is clocked at the same mean arrival
+as the lane edge register, because the top tree is balanced to the lane
+insertion delay. With T = 740 ps and u = 22 ps, the budgets of a lane port p
+are::
+
+    input_delay(p)  = t_cq + d_top(p)
+    output_delay(p) = d_top(p) + t_setup
+    input_delay(p)  + d_lane(p) + t_setup <= T - u
+    output_delay(p) + d_lane(p) + t_cq    <= T - u
+
+Here d_top(p) is the top's buffered wire delay between its register and the
+lane pin, from the top placement with the 5% derate, and d_lane(p) is the
+lane's delay between the pin and its edge register. The hold budgets follow
+from the same terms at FF with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Lane ports
+     - Top register
+     - Input or output delay, max (ps)
+     - Min (ps)
+   * - ``tuple_valid``, ``tuple_code``
+     - ``u_ingress`` port register
+     - not yet derived
+     - not yet derived
+   * - ``cfg_*``
+     - ``u_swap`` bus register
+     - not yet derived
+     - not yet derived
+   * - ``match_valid``, ``match_vector``
+     - ``u_collector`` output register
+     - not yet derived
+     - not yet derived
+   * - ``bist_*``
+     - ``u_bist_seq``
+     - not yet derived
+     - not yet derived
+   * - ``rst_n``
+     - reset stage of the lane
+     - not yet derived
+     - not yet derived
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - top ports, ``shift`` only
+     - 40% of 10 ns
+     - 0
+
+Floorplan
+---------
+
+Top
+~~~
+
+Four lanes stand two above and two below a horizontal spine that holds the top
+logic. The north lanes are placed R0 with their pin edge facing south, and the
+south lanes MX, so one outline and pin plan serves all four. ``u_lane0`` is
+north-west, ``u_lane1`` north-east, ``u_lane2`` south-west and ``u_lane3``
+south-east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Size
+     - Derivation
+     - Value
+   * - Die width
+     - 5 + 249 + 10 + 249 + 5 (edge, lane, channel, lane, edge)
+     - 518 um
+   * - Die height
+     - 5 + 130 + 100 + 130 + 5 (edge, lane, spine, lane, edge)
+     - 370 um
+   * - Aspect ratio
+     - 518 / 370
+     - 1.40
+
+The 10 um channel between the two lanes of a row carries the clock trunk and
+top wiring. The 5 um edge outside the lanes holds the pins and the wiring to
+them. Tuples enter the spine at its west end and results leave at its east
+end. The test ports are on the south edge and reach the spine over the south
+lanes on M7.
+
+The staging copy is placed by column, so that each staging column drops its
+row vertically into the two lanes beside it and runs horizontally to the same
+column of the other two. No bus then crosses more than two columns of macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Spine, from west to east
+     - x (um)
+     - Contents
+   * - West end
+     - 5 to 129
+     - Staging columns 0 to 2, under columns 0 to 2 of the west lanes, with the ingress
+   * - Bounds
+     - 129 to 171
+     - ``u_bounds_ram``, under column 3 of the west lanes
+   * - Middle
+     - 171 to 388
+     - No macros. Swap, command decode, BIST sequencer, clock root, then the collector and output queue east of the centre
+   * - East end
+     - 388 to 513
+     - Staging columns 3 to 5, under columns 3 to 5 of the east lanes
+
+The middle of the spine is crossed by about 1,830 east-west wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires crossing the middle
+     - Count
+   * - Matrix rows, 3 columns each way
+     - 1,152
+   * - Bounds
+     - 144
+   * - Bus control
+     - 16
+   * - Tuples for the east lanes, 2 x 121
+     - 242
+   * - Results from the west lanes, 2 x 65
+     - 130
+   * - Staging write data
+     - 144
+   * - Total
+     - 1,828
+
+Across the 100 um of spine, M4 has about 2,080 tracks and M6 about 1,560, so
+the crossing needs about half of them and leaves M2 to local wiring. The
+middle is kept free of macros because a macro there blocks M1 to M4 over the
+cut and takes the room of the clock root.
+
+Lane
+~~~~
+
+A lane has six column slices side by side. In each slice the accept macro
+(MY, pins to the east) and the edge macro (R0, pins to the west) stand
+against the far edge of the lane, with a pin channel between them for the
+collars and read registers. The bounds flip-flops and comparators of the
+column fill the slice below its macros, the merge runs along the pin edge,
+and the match register stands in the middle of the pin edge. Macros are
+placed R0 or MY only, because their pins are on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Size
+     - Derivation
+     - Value
+   * - Slice width
+     - 16.72 + 8 + 16.72 (accept macro, pin channel, edge macro)
+     - 41.44 um
+   * - Lane width
+     - 6 x 41.44
+     - 249 um
+   * - Macro area
+     - 6 x (16.72 x 42.0 + 16.72 x 84.0)
+     - 12,640 um2
+   * - Core area
+     - 249 x 130 (the macros take 39%)
+     - 32,370 um2
+   * - Cells and taps at 66%
+     - 0.66 x 32,370 - 12,640
+     - 8,720 um2
+   * - Planned cell area
+     - 12,900 SDFH at 0.365 um2 and about 57,000 other cells at about 0.07 um2
+     - about 8,700 um2
+
+Utilization counts cells, taps and macros over the core. The width is fixed by
+the slices, and the height follows from 66% utilization once synthesis gives
+the cell area::
+
+    height = (A_macros + A_cells + A_taps) / (0.66 x 249 um)
+
+The die height follows from the lane height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane figure
+     - Planned
+     - After the first synthesis
+   * - Cell area
+     - about 8,700 um2
+     - not yet run
+   * - Lane height
+     - 130 um
+     - not yet run
+
+The lane pins are on its pin edge, grouped by column slice (``tuple_code``,
+``cfg_accept``, ``cfg_edge`` and ``cfg_bound`` of column c, 236 pins a slice),
+with the shared ports in the middle. The lane has about 1,550 signal pins.
+They are placed on M5, which has about 5,190 tracks along the 249 um pin
+edge, so the pins take under a third of the tracks and leave room for the
+lane straps.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Lane
+     - Top
+   * - Signals
+     - M1 to M6
+     - M1 to M7
+   * - Power
+     - rails on M1, straps on M5 and M6, pins on M6
+     - straps on M7, mesh on M8 and M9, pins on M9
+
+The static IR drop limit of 3% is shared between the levels, because their
+drops add. At most 0.8% is allowed inside a lane, fed at its M6 pins, and at
+most 2.2% in the top, fed at bump positions on M9.
+
+The bump positions lie in three rows, over the middle of the north lanes
+(y = 300 um), of the spine (y = 185 um) and of the south lanes (y = 70 um).
+Along each row VDD and VSS alternate every 31 um, aligned with the lanes, so
+each net is fed at a pitch of about 62 um, a quarter of the lane width. Each
+lane is then fed from directly above at four points of each net, and the top
+mesh does not carry the current of one lane across another. No lane supply pin is more
+than about 31 um in x and 65 um in y from a feed point of its net. The top IR
+run (not yet run) confirms the 2.2%.
+
+Macro power counts 4 mW for each ``fakeram_256x128`` and 2.5 mW for each other
+macro. The figures rest on the typical-only macro model and are estimates.
+SLVT cells must not exceed 25% of the cells of each level.
+
+Sizes
+-----
+
+``QUERIES`` in package ``spf_pkg`` sets the size. It is 64 as planned and may
+be set from 32 to 64, never by a parameter override on an instance. The
+first synthesis counts the cells, and ``QUERIES`` is then set within that
+range to come nearest the planned 70,000 cells a lane and 30,000 in the top.
+At 32 the lane macros become 256 x 32 and 256 x 64, and the output keeps its
+256-bit width with the upper half of each slot at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Synthesized
+   * - Cells a lane
+     - 70,000
+     - not yet run
+   * - Cells in the top
+     - 30,000
+     - not yet run
+   * - Lane utilization
+     - 66%
+     - not yet placed
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the outline of both levels is
+added to their sign-off limits, and coverage is collected from then on.
