@@ -1,7 +1,7 @@
 # Pauraque-SPF lane constraints
 
 # Select the mode
-# Sign-off sets sdc_mode to func, bist or shift. The flow leaves it unset and gets the mission clock with scan_en and test_mode free, so that shift paths get hold repair.
+# Sign-off sets sdc_mode to func, bist or shift. The flow leaves it unset and gets the mission clock with scan_en free, so that shift paths get hold repair.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -42,6 +42,12 @@ if {$sdc_mode eq "shift"} {
   # Hold scan enable and test mode low in functional and BIST use
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Hold test mode high in the flow
+  # test_mode is static in every mode and only gates the chain ends, so its
+  # feed-through to scan_out is never a transfer. Held at 1, the chain ends are
+  # timed from their last flops as in shift.
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Collar select

@@ -1,0 +1,45 @@
+# Lane abstract and timing view
+
+set results $::env(LANE_RESULTS)
+set views $::env(LANE_VIEWS)
+set stage $::env(LANE_STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the saved stage
+read_db $results/$stage.odb
+puts "abstract: read $stage"
+
+# Write the abstract
+# Every layer that the lane uses is blocked over the whole outline, so the top routes over the lane on M7 only.
+write_abstract_lef -bloat_occupied_layers $views/spf_lane.lef
+puts "abstract: wrote $views/spf_lane.lef"
+
+if {![info exists ::env(LANE_CORNER)]} {
+  exit
+}
+
+# Read one corner
+# A view is written from one corner a session, because with several corners loaded every view takes the slow clock-to-output.
+set corner_tag [dict get {slow SS fast FF} $::env(LANE_CORNER)]
+foreach flavor {LVT RVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}_${corner_tag}_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# Read the mission constraints without drivers
+# A driving cell on clk would be counted into every arc of the view.
+set ::sdc_mode func
+set ::sdc_drivers 0
+read_sdc $::env(LANE_SDC)
+
+# Estimate wires as the flow does
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view
+set view $views/spf_lane_$corner_tag.lib
+write_timing_model -library_name spf_lane_$corner_tag $view
+puts "abstract: wrote $view"

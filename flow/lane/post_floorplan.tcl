@@ -1,0 +1,4 @@
+# Lane after floorplan
+
+# Swap flops for scan twins
+source $::env(SCAN_SWAP_TCL)
