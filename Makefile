@@ -137,6 +137,25 @@ ifneq ($(wildcard flow/top/top.mk),)
 ALL_TARGETS += place-top
 endif
 
+# Hold the placed layouts to the floorplan and scan targets
+OPENROAD ?= openroad
+KIT_LEF := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_CONFIG=$(4) CHECK_SCAN_MAP=$(5) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan'
+
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top
+
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: place-lane
+	$(call check_floorplan,lane,$(LANE_PLACED_DEF),$(CELL_LEFS),flow/lane/config.mk,$(LANE_BUILD)/scan/spf_lane_scan_map.tsv)
+
+check-floorplan-top: place-top
+	$(call check_floorplan,top,$(TOP_PLACED_DEF),$(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef $(LANE_VIEWS)/spf_lane.lef,flow/top/config.mk,$(TOP_BUILD)/scan/spf_top_scan_map.tsv)
+
 # Everything that exists
 all: $(ALL_TARGETS)
 
