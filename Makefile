@@ -102,13 +102,10 @@ sim: $(SIM_STAMP)
 	test $$failed -eq 0
 
 # Run the four-state bench
-# The clock gate cell needs the kit's model here.
-XCHECK_SOURCES = $(addprefix $(CURDIR)/,$(TOP_RTL) $(wildcard sim/macros/*.sv) tb/spf_xcheck_tb.sv) \
-  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-
+# No control output may be unknown from the first edge after reset.
 xcheck:
-	@mkdir -p $(SIM_BUILD)/xcheck
-	cd $(SIM_BUILD)/xcheck && $(call sim4_run,spf_xcheck_tb,1,$(XCHECK_SOURCES)) 2>&1 | tee xcheck.log
+	@mkdir -p $(SIM_BUILD)
+	$(call sim4_run,spf_xcheck_tb,1,-f tb/xcheck.f) 2>&1 | tee $(SIM_BUILD)/xcheck.log
 
 # Check constraints and taps before routing
 # Each level is checked on its placed DEF once the layout has one, else on its synthesized netlist.

@@ -57,7 +57,7 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=reset_traffic",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +seed=1"
     ]
   },

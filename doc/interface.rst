@@ -327,7 +327,7 @@ of queries 4j to 4j+3, query 4j+i at bits 64i+47 to 64i. Bits 64i+63 to
      - reserved
      - 0
 
-All status fields are 0 after reset. ``bist_fail`` and ``bist_cycles`` are
+All status fields but ``queries`` are 0 after reset. ``bist_fail`` and ``bist_cycles`` are
 cleared when a BIST command starts.
 
 Match counters
@@ -378,10 +378,11 @@ Latency and throughput
 ----------------------
 
 A tuple beat accepted at edge H is handshaked on ``m_axis`` at edge H+6 when
-the output queue is empty and ``m_axis_tready`` is high. While
-``m_axis_tready`` stays high from the acceptance of a beat until its
-handshake, the beat takes at most 7 cycles, also after an earlier stall of
-``m_axis``. The block accepts one tuple beat every cycle (four tuples) for as
+the output queue is empty and ``m_axis_tready`` is high. A beat accepted at
+edge H is handshaked at most 7 edges later (edge H+7) when ``m_axis_tready``
+is sampled high at every edge from H to its handshake, the edge H included,
+also after an earlier stall of ``m_axis``. A beat accepted at an edge that
+samples ``m_axis_tready`` low shares that stall and can take 8. The block accepts one tuple beat every cycle (four tuples) for as
 long as ``m_axis_tready`` is high.
 
 The output queue and the path to it hold 8 beats. A credit counter in the

@@ -325,7 +325,7 @@ module spf_collector
       for (int k = 0; k < SLOTS; k++) begin
         m_axis_tkeep[KEEP_SLOT_BITS*k +: KEEP_SLOT_BITS] <= {KEEP_SLOT_BITS{next_keep[k]}};
       end
-      m_axis_tlast <= fifo_nonempty ? head_last : stage_last[4];
+      m_axis_tlast <= fifo_nonempty ? head_last : stage_last[4] & lane_beat;
       m_axis_tuser <= fifo_nonempty & head_user;
     end
   end
