@@ -44,4 +44,20 @@ sim4_run = $(SIM4) $(SIM4_ARGS) --top $(1) --seed $(2) $(3)
 
 # Equivalence
 EQUIV ?= eqcheck
-EQUIV_RUN = $(EQUIV) --threads $(EQUIV_THREADS)
+# The checker takes no options beside a job file, so the threads are a key of the job.
+EQUIV_RUN = $(EQUIV)
+EQUIV_WALL ?= 1800
+
+# Write the RTL as the golden design (top, output, sources, libraries, black boxes, ports that the netlist lacks)
+equiv_ref = $(SYNTH) ref --top $(1) -o $(2) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(6)) $(3)
+
+# Print a job (top, golden, netlist, libraries, synthesis stages, clocks, held inputs as NAME:VALUE)
+# Every path is relative to the folder that the checker runs in.
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+equiv_list = [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(foreach item,$(1),'$(item)')))]
+equiv_job = printf '%s\n' "input_paths:" "  - ['$(2)', '$(2).boxes']" "  - ['$(3)', '$(2).boxes']" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" "liberty_files: $(call equiv_list,$(4))" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: $(call equiv_list,$(6))" "hints: ['$(5)']" \
+  "constants: {$(subst :,: ,$(subst $(equiv_space),$(equiv_comma) ,$(strip $(7))))}" "threads: $(EQUIV_THREADS)" "budget_wall_s: $(EQUIV_WALL)"
