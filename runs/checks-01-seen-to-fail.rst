@@ -18,3 +18,18 @@ settings and scan map. It exited 1::
 
 On the unchanged DEF the same command passed all eight checks, with the lane
 at 68.3% utilization after placement and 16 chains of at most 814 flops.
+
+Four-state reset check
+----------------------
+
+``tb/spf_xcheck_tb.sv`` runs reset, a few beats and a readback in the
+four-state simulator and fails when a control output is X or Z from the first
+edge after reset. On the RTL of commit 4d91ee8 it failed at the first edge
+after reset, because ``m_axis_tlast`` was loaded from the tlast pipeline,
+which is not reset, while no beat was valid. A scratch copy of the collector
+with the ``m_axis_tvalid`` reset removed also failed, on the watchdog. With
+the collector fix of commit 7a6cee2 it passes::
+
+    [edge 16] reset released
+    [edge 75] 5 beats accepted, 5 delivered
+    BENCH PASS

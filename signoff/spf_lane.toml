@@ -1,5 +1,6 @@
 include = "signoff/spf_lane.limits.toml"
 design = "designs/spf_lane.json"
+patience = 3
 
 [vars]
 flow = "build/lane/flow/results/asap7/spf_lane/base"

@@ -20,7 +20,7 @@ if {![info exists ::env(LANE_CORNER)]} {
 
 # Read one corner
 # A view is written from one corner a session, because with several corners loaded every view takes the slow clock-to-output.
-set corner_tag [dict get {slow SS fast FF} $::env(LANE_CORNER)]
+set corner_tag [dict get {slow SS typical TT fast FF} $::env(LANE_CORNER)]
 foreach flavor {LVT RVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}_${corner_tag}_nldm_*.lib*] {
     read_liberty $lib
@@ -29,15 +29,25 @@ foreach flavor {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
+# Read the extracted wires of a routed lane
+source $platform/setRC.tcl
+set routed [info exists ::env(LANE_SPEF)]
+if {$routed} {
+  read_spef $::env(LANE_SPEF)
+}
+
 # Read the mission constraints without drivers
-# A driving cell on clk would be counted into every arc of the view.
+# A driving cell on clk would be counted into every arc of the view. Behind a built tree the port budgets count from the mean clock arrival.
 set ::sdc_mode func
 set ::sdc_drivers 0
+set ::clock_tree_built $routed
 read_sdc $::env(LANE_SDC)
-
-# Estimate wires as the flow does
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+report_clock_latency
 
 # Write the timing view
 set view $views/spf_lane_$corner_tag.lib

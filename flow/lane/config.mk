@@ -71,3 +71,19 @@ export SCAN_STITCH_TCL = $(SCAN_DIR)/stitch_chains.tcl
 export SCAN_CHAINS = 16
 export SCAN_MAX_LENGTH = 900
 export SCAN_MAP_FILE = $(LANE_BUILD)/scan/spf_lane_scan_map.tsv
+export LANE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree
+# Sinks are about 0.5 fF each, so a leaf of 30 flops within 20 um loads a BUFx8 with some 25 fF and keeps clock pin slew well under 60 ps.
+export LANE_CLOCK_LAYER = M5
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(LANE_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# Hold inside a block reads a few ps worse in flat timing at the top than alone, so the lane keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -46,9 +46,9 @@ if {$placed != 12} {
   utl::error FLW 912 "macros: placed $placed of 12 matrix macros"
 }
 
-# Keep the placer off the edge macro corners
-# The read pins of each edge macro start at its lower west corner, where they meet the channel and cfg_edge wires, and global routing overflowed there by a track when cells were packed up to the halo.
-set corner_blockages 0
+# Keep the placer off the foot of the edge macros
+# The read pins of each edge macro start at its lower west corner, where the cfg_edge wires also turn into the channel. Global routing overflowed there by a track with cells packed up to the halo, and along the lower edge when only the corner was kept free.
+set foot_blockages 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
     continue
@@ -56,8 +56,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set reach [expr {int(4.0 * $dbu)}]
   set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMin] + $reach / 2}] [expr {[$box yMin] + $reach}]]
+    [$box xMax] [expr {[$box yMin] + $reach}]]
   $blockage setSoft
-  incr corner_blockages
+  incr foot_blockages
 }
-puts "macros: $corner_blockages soft blockages at edge macro corners"
+puts "macros: $foot_blockages soft blockages at edge macro feet"
