@@ -15,9 +15,43 @@ module fakeram_256x64 (
   logic [BITS-1:0] memory [WORDS];
   logic [BITS-1:0] stuck_mask;
 
+  // Find the parts of a pattern in order
+  function automatic bit ordered_parts(string path, string pattern);
+    int start;
+    int from;
+    int found;
+
+    start = 0;
+    from = 0;
+    while (start <= pattern.len()) begin
+      int stop;
+      string part;
+
+      stop = start;
+      while (stop < pattern.len() && pattern[stop] != ".") begin
+        stop++;
+      end
+      part = pattern.substr(start, stop - 1);
+      found = -1;
+      for (int i = from; i + part.len() <= path.len() && found < 0; i++) begin
+        if (path.substr(i, i + part.len() - 1) == part) begin
+          found = i;
+        end
+      end
+      if (part.len() == 0 || found < 0) begin
+        return 1'b0;
+      end
+      from = found + part.len();
+      start = stop + 1;
+    end
+    return 1'b1;
+  endfunction
+
   // Set up fault hook
   // With +stuck_macro=PATTERN and +stuck_bit=N, read bit N of every
-  // instance whose path contains PATTERN is held at 1.
+  // instance whose path holds the dot-separated parts of PATTERN in order is
+  // held at 1. Parts are matched inside names, because a flattened netlist
+  // joins and prefixes the RTL's instance names (u_g_column[3].u_column...).
   initial begin
     string pattern;
     string path;
@@ -33,10 +67,8 @@ module fakeram_256x64 (
           compact = {compact, path.substr(i, i)};
         end
       end
-      for (int i = 0; i + pattern.len() <= compact.len(); i++) begin
-        if (compact.substr(i, i + pattern.len() - 1) == pattern && stuck_bit >= 0 && stuck_bit < BITS) begin
-          stuck_mask[stuck_bit] = 1'b1;
-        end
+      if (ordered_parts(compact, pattern) && stuck_bit >= 0 && stuck_bit < BITS) begin
+        stuck_mask[stuck_bit] = 1'b1;
       end
       if (stuck_mask != '0) begin
         $display("%m: read bit %0d stuck at 1", stuck_bit);
