@@ -274,8 +274,10 @@ accepted before the command. A readback packet leaves ``m_axis`` after the
 match beats of all earlier tuple beats and before those of all later ones.
 
 The swap stall, the number of edges after H at which ``s_axis_tready`` is
-sampled low, is at most 350 (about 262 in this design). BIST takes at most
-16,000 cycles from H to the status beat on ``m_axis`` (about 7,800).
+sampled low, is exactly 260 while ``m_axis_tready`` stays high, against the
+limit of 350. A BIST command's status beat enters the output queue at edge
+H+7,716 (the status field ``bist_cycles`` reads 7,716) and is handshaked at
+H+7,718 while ``m_axis_tready`` is high, against the limit of 16,000 cycles.
 
 Readback packets
 ----------------
