@@ -80,6 +80,7 @@ module spf_collector
   logic [FIFO_DEPTH-1:0]                       write_select;
   logic [FIFO_DEPTH-1:0]                       read_select;
   logic [FIFO_DEPTH-1:0]                       entry_clock;
+  logic [SLOTS:0]                              output_clock;
   logic [FIFO_DEPTH-1:0][OUT_DATA_BITS-1:0]    selected_data;
   logic [FIFO_DEPTH-1:0][SLOTS-1:0]            selected_keep;
   logic [FIFO_DEPTH-1:0]                       selected_last;
@@ -179,7 +180,10 @@ module spf_collector
   end
 
   // Wait for earlier tuples to be counted
-  assign drained = ~(tuple_beat | (|stage_valid) | hit_valid | increment_valid | carry_valid);
+  // A readback request arrives two edges after its command was accepted, so
+  // the last earlier tuple is already in the stage registers and the ingress
+  // register need not be watched from here.
+  assign drained = ~((|stage_valid) | hit_valid | increment_valid | carry_valid);
 
   // Sequence readback packets
   assign readback_push = readback_busy & drained & credit_free;
@@ -310,30 +314,50 @@ module spf_collector
   assign head_last = |selected_last;
   assign head_user = |selected_user;
 
-  // Load output register
-  // Every tkeep bit has its own flop to keep the port load off one driver.
-  assign next_keep = fifo_nonempty ? head_keep : match_valid;
+  // Gate output register clocks
+  // m_axis_tready reaches six clock gate enables instead of the load enables
+  // of 290 flops, which its input budget leaves no time to buffer.
+  for (genvar k = 0; k <= SLOTS; k++) begin : g_output_gate
+    spf_clock_gate u_output_gate (
+      .clk,
+      .enable(output_free),
+      .test_enable(scan_en),
+      .gated_clock(output_clock[k])
+    );
+  end
 
+  // Load output valid
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tkeep <= '0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= 1'b0;
     end else if (output_free) begin
       m_axis_tvalid <= fifo_nonempty | lane_beat;
-      for (int k = 0; k < SLOTS; k++) begin
-        m_axis_tkeep[KEEP_SLOT_BITS*k +: KEEP_SLOT_BITS] <= {KEEP_SLOT_BITS{next_keep[k]}};
-      end
-      m_axis_tlast <= fifo_nonempty ? head_last : stage_last[4] & lane_beat;
-      m_axis_tuser <= fifo_nonempty & head_user;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      m_axis_tdata <= fifo_nonempty ? head_data : lane_data;
+  // Load output side band
+  // These need no reset. The valid register is cleared from the pin, so the
+  // gate stays open through reset and loads known values from the lanes and
+  // the emptied queue.
+  assign next_keep = fifo_nonempty ? head_keep : match_valid;
+
+  always_ff @(posedge output_clock[SLOTS]) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      m_axis_tkeep[KEEP_SLOT_BITS*k +: KEEP_SLOT_BITS] <= {KEEP_SLOT_BITS{next_keep[k]}};
     end
+    m_axis_tlast <= fifo_nonempty ? head_last : stage_last[4] & lane_beat;
+    m_axis_tuser <= fifo_nonempty & head_user;
+  end
+
+  // Load output data
+  for (genvar k = 0; k < SLOTS; k++) begin : g_output_data
+    logic [SLOT_OUT_BITS-1:0] data;
+
+    always_ff @(posedge output_clock[k]) begin
+      data <= fifo_nonempty ? head_data[SLOT_OUT_BITS*k +: SLOT_OUT_BITS] : lane_data[SLOT_OUT_BITS*k +: SLOT_OUT_BITS];
+    end
+
+    assign m_axis_tdata[SLOT_OUT_BITS*k +: SLOT_OUT_BITS] = data;
   end
 
   // Return credits
