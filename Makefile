@@ -42,12 +42,12 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check early
+CI_TARGETS := check xcheck early check-floorplan layout-check-lane equiv-lane
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
 
-.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check FORCE
+.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check layout-check-lane FORCE
 
 FORCE:
 
@@ -117,9 +117,20 @@ early-lane: $(LANE_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/spf_top.toml --early $(firstword $(wildcard $(TOP_PLACED_DEF)) $(TOP_NETLIST))
 
-# Check the lock, the design description and the bench
+# Check the lock, the design description, the bench, coverage and mutants
+# The lane is tested where it stands in the top's bench, so its mutants are drawn from the lane's modules.
+SIGNOFF_CI := $(CURDIR)/build/signoff-ci
+
 check:
-	$(SIGNOFF) run signoff/spf_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/spf_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top-function
+	$(SIGNOFF) run signoff/spf_lane.toml --only mutants --out $(SIGNOFF_CI)/lane-function
+
+# Judge the routed layouts
+# Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack fail here unless signoff/pending lists them.
+LAYOUT_CHECKS := placement,macros,grid,routing,slack
+
+layout-check-lane: final-lane
+	$(SIGNOFF) run signoff/spf_lane.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
 
 # Layout of each level
 -include flow/lane/lane.mk

@@ -1,0 +1,121 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives its main figures. Setup figures are at the slow corner (SS, 0.63 V,
+100 C), hold at the fast corner, both with the flow's parasitic estimate
+unless the stage says sign-off. "func" slack holds ``scan_en`` and
+``test_mode`` at 0, "all" times every path of the flow constraints. Top runs
+01 to 12 used a stand-in lane abstract, so their figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 10 10 8 16
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Area (um2)
+   * - lane-01
+     - placed
+     - func +52.2, all -232.2
+     - all -3,185
+     - -10.7 (ideal)
+     - 11
+     - -
+     - 19,664
+   * - lane-02
+     - placed
+     - func +48.9, all -242.0
+     - all -3,224
+     - -10.7 (ideal)
+     - 2
+     - -
+     - 19,669
+   * - lane-03
+     - placed (trial)
+     - all -95.4
+     - all -355
+     - -
+     - 6
+     - -
+     - 19,579
+   * - lane-04
+     - placed
+     - func +64.5, all -244.9
+     - all -3,290
+     - -11.0 (ideal)
+     - 0
+     - -
+     - 19,687
+   * - lane-05
+     - clock tree
+     - +22.9
+     - 0
+     - +10.0
+     - -
+     - -
+     - -
+   * - lane-06
+     - global route
+     - +11.8
+     - 0
+     - met
+     - 0
+     - -
+     - 20,373
+   * - lane-07
+     - GDS
+     - +17.3 (global route)
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 20,306
+   * - lane-08
+     - sign-off
+     - +11.4
+     - 0
+     - +9.1
+     - 0
+     - 53 V1.S.3 (deck)
+     - 20,306
+   * - lane-09
+     - global route (trial)
+     - see record
+     - -
+     - -
+     - 1
+     - -
+     - -
+   * - top-01 (run 1)
+     - placed
+     - all -924.7
+     - all -407,966
+     - +28.4 (ideal)
+     - 13,984
+     - -
+     - 149,966
+   * - top-02 to top-08 (runs 2 to 12)
+     - placed
+     - func -77.0 to -26.9
+     - func -1,239 to -93
+     - met (ideal)
+     - 274 at run 12
+     - -
+     - about 149,800
+   * - top-09 (run 13)
+     - placed, global route
+     - func -130.1
+     - func -7,283
+     - +24.2 (ideal)
+     - 2,206
+     - -
+     - 141,160
+
+The checks that the project writes itself, and the bad inputs they were seen
+to fail on, are in ``checks-01-seen-to-fail.rst``.
