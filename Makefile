@@ -164,6 +164,43 @@ check-floorplan-lane: place-lane
 check-floorplan-top: place-top
 	$(call check_floorplan,top,$(TOP_PLACED_DEF),$(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef $(LANE_VIEWS)/spf_lane.lef,flow/top/config.mk,$(TOP_BUILD)/scan/spf_top_scan_map.tsv)
 
+# Sign off every level, then run the project's own checks
+# Each level is judged whole, the lane first because the top's levels check reads its verdict. A failure stops nothing here: every check runs, and the target fails at the end if any did.
+SIGNOFF_RUNS := $(CURDIR)/build/signoff
+FLAT_MODES := func bist shift
+FLAT_CORNERS := SS FF
+
+.PHONY: signoff flat-timing check-targets
+
+signoff:
+	@failed=0; \
+	$(MAKE) final-lane views-lane final-top || failed=1; \
+	$(SIGNOFF) run signoff/spf_lane.toml --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
+	$(SIGNOFF) run signoff/spf_top.toml --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
+	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) check-targets || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) xcheck || failed=1; \
+	test $$failed -eq 0
+
+# Time the top flat over all four lane placements
+flat-timing:
+	@mkdir -p $(SIGNOFF_RUNS)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_TOP=$(SIGNOFF_RUNS)/spf_top FLAT_LANE=$(SIGNOFF_RUNS)/spf_lane FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_SDC=$(TOP_SDC) FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+	      $(PNR) scripts/flat_timing.tcl > $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log 2>&1 || failed=1; \
+	    grep '^flat_timing: ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log | tail -n 2 || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Check the shared IR budget and the SLVT share
+check-targets:
+	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top
+
 # Everything that exists
 all: $(ALL_TARGETS)
 

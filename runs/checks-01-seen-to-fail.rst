@@ -33,3 +33,16 @@ the collector fix of commit 7a6cee2 it passes::
     [edge 16] reset released
     [edge 75] 5 beats accepted, 5 delivered
     BENCH PASS
+
+Shared IR drop and SLVT share
+-----------------------------
+
+``scripts/check_targets.py`` was run with the lane's sign-off output of run
+lane-08 as the lane and a copy of it as the top, in which the VDD drop was
+set to 2.5% and every RVT cell of the netlist renamed to SLVT. It exited 1::
+
+    check_targets: FAIL ir VDD: lane 1.054% + top 2.500% = 3.554%, limit 3.0%
+    check_targets: FAIL slvt top: 36454 of 39776 cells, 91.6%, limit 25.0%
+    check_targets: 2 passed, 2 failed
+
+With the unchanged lane output in both places it passed all four checks.
