@@ -181,6 +181,7 @@ signoff:
 	$(MAKE) check-targets || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) xcheck || failed=1; \
+	$(MAKE) scan-shift || failed=1; \
 	test $$failed -eq 0
 
 # Time the top flat over all four lane placements
@@ -196,6 +197,24 @@ flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Shift a pattern through all 76 chains of the routed netlists
+# The kit ships RVT models only, so the LVT and SLVT cells are derived from them into the build folder.
+SCAN_BUILD := $(CURDIR)/build/sim/scan
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
+TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-shift
+
+scan-shift:
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/cell_models.py --out $(SCAN_BUILD)/cells.v $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODELS)/empty.v
+	printf '%s\n' $(SCAN_BUILD)/cells.v $(wildcard $(CURDIR)/sim/macros/*.sv) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  $(CURDIR)/tb/spf_scan_tb.sv > $(SCAN_BUILD)/scan.f
+	$(call sim4_run,spf_scan_tb,1,-f $(SCAN_BUILD)/scan.f) > $(SCAN_BUILD)/scan.log 2>&1 || true
+	python3 scripts/check_scan.py --log $(SCAN_BUILD)/scan.log \
+	  --top-map $(TOP_BUILD)/scan/spf_top_scan_map.tsv --lane-map $(LANE_BUILD)/scan/spf_lane_scan_map.tsv
 
 # Check the shared IR budget and the SLVT share
 check-targets:

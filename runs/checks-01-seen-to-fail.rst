@@ -46,3 +46,19 @@ set to 2.5% and every RVT cell of the netlist renamed to SLVT. It exited 1::
     check_targets: 2 passed, 2 failed
 
 With the unchanged lane output in both places it passed all four checks.
+
+Scan shift through every chain
+------------------------------
+
+``tb/spf_scan_tb.sv`` shifts random bits through all 76 chains of the top
+netlist with the lane netlist in its four places, and
+``scripts/check_scan.py`` compares each chain's measured length and
+inversion parity with the scan maps. The first run used the placed top of
+run top-09 and the routed lane of run lane-07: all 76 chains shifted as
+mapped (top chains of 798 or 799 flops, lane chains of 813 or 814). A copy of
+the lane netlist with one scan input of a flop tied to 0 broke chain 1 of
+every lane, and the check exited 1::
+
+    SCAN chain 13 broken
+    check_scan: FAIL chain 13: broken in simulation, map says 813 flops
+    check_scan: 72 of 76 chains shift as mapped, longest 814 flops, 5 failures
