@@ -4,8 +4,8 @@ Pauraque-SPF design review
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
-changed architecture. All faults were fixed except R9. None of the covering
-runs has been made yet.
+changed architecture. All faults were fixed except R9. The last column says
+which covering runs have passed and which are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -20,59 +20,59 @@ runs has been made yet.
      - A counter read between two tuple packets returns 16 readback beats. The first match beat of the next packet then leaves well past the limit of 7 cycles, later counts include tuples after the command, and a 48-bit counter can be read torn across a carry.
      - high
      - Readback commands stop the ingress. The read waits until every earlier tuple is counted, and no tuple is accepted until the last readback beat is queued.
-     - bench run readback (not yet run)
+     - bench run readback, passing
    * - R2
      - ``s_axis_tready`` was registered before the command beat was classified, so the tuple offered in the cycle after a swap, BIST or readback slipped in with the old state.
      - medium
      - The next ``s_axis_tready`` is computed from the beat at the port in the cycle that accepts it.
-     - bench run after_stop (not yet run)
+     - bench run after_stop, passing
    * - R3
      - With ``rst_n`` falling just before an edge, ``s_axis_tready`` still held its old value, so a beat was handshaked while the ingress was in reset and lost.
      - medium
      - The ``s_axis_tready`` register and the credit counter are cleared from the ``rst_n`` pin, and the port is ANDed with ``rst_n``.
-     - bench run reset_traffic (not yet run)
+     - bench run reset_traffic, passing
    * - R4
      - ``bist_mode`` was held constant by case analysis in both ``func`` and ``bist``, yet a register switches it at full speed, so its path to the 1,272 collar selects of a lane was timed in no mode and a first BIST write could be lost.
      - medium
      - ``func`` times the collar select and both collar inputs. Only ``bist`` holds the select at BIST.
-     - sign-off timing, func and bist modes (not yet run), and bench run bist, which starts BIST in the cycle after a swap (not yet run)
+     - sign-off timing, func and bist modes, passing at the lane (run lane-08) and not yet run at the top; bench run bist, which starts BIST in the cycle after a swap, passing
    * - R5
      - A ``scan_en`` registered at the lane edge becomes a scan flip-flop fed by its scan enable. The lane chains start a cycle late and the first 0 shifted through it drops scan enable for the lane.
      - medium
      - ``scan_en`` and ``test_mode`` are static buffered nets, never registered, with a ``shift`` budget.
-     - scan shift simulation through every chain of the routed lanes and top (not yet run)
+     - scan shift simulation through all 76 chains, passing on the routed lane and the placed top; the routed top is not yet run
    * - R6
      - A 256-address March C- run over the 64-word bounds macro wraps its address, so element r0 w1 reads ones written at an alias address and fails a good macro.
      - medium
      - The address sequence of each macro covers the depth of that macro. The bounds macro is enabled only for addresses 0 to 63.
-     - bench runs bist and bist_fault (not yet run)
+     - bench runs bist and bist_fault, passing
    * - R7
      - The bounds macro at the middle of the spine blocked M1 to M4 on the cut that about 1,830 wires cross, leaving 91% of the usable M4 and M6 tracks in demand, and it stood on the clock channel.
      - medium
      - The bounds macro stands under column 3 of the west lanes, and the middle of the spine is free of macros.
-     - top global route with no overflow and its spine congestion map (not yet run)
+     - top global route with no overflow and its spine congestion map, not yet met (2,206 overflows under lane 3 in top run 13)
    * - R8
      - Counted from handshake to handshake, the first pipeline had seven register stages and used up the latency limit of 7, so no queue or retiming stage could be added.
      - medium
      - The distributor register was dropped and the output register loads from the lane match registers while the queue is empty, which gives 6 cycles.
-     - bench figure latency_cycles in every run that carries tuples, held to 7 by the goal bench_max_latency_cycles (not yet run)
+     - bench figure latency_cycles in every run that carries tuples, held to 7 by the goal bench_max_latency_cycles, passing (6, and 7 after stalls)
    * - R9
      - The ``m_axis`` and ``s_axis_tready`` port registers, balanced with the lane registers, were estimated 20 to 50 ps short of their output budgets.
      - none
      - No change. Port budgets count from the mean clock arrival at the port registers, which must lie within 30 ps of it, so insertion delay is not charged to them.
-     - sign-off timing and clocks checks, top (not yet run)
+     - sign-off timing and clocks checks, top, not yet run
    * - S1
      - Readback beats entered the output queue without taking credits. A long counter readback could fill the queue, and match beats of later tuples, which the lanes cannot hold back, could be lost.
      - high
      - Readback beats take a credit as they enter the queue and return it one cycle after their handshake, as tuple beats do.
-     - bench runs readback and backpressure (not yet run)
+     - bench runs readback and backpressure, passing
    * - S2
      - The column result was undefined for a query whose lower and upper bounds lie in the same bucket, which includes all equality predicates.
      - high
      - The column result formula with inclusive bounds, where such a row has l and u set and the accept bit clear in each edge bucket.
-     - bench run random with equality and single-bucket ranges (not yet run)
+     - bench runs swap and random with equality and single-bucket ranges, passing
    * - S3
      - With an output queue deeper than the credit loop, a short ``m_axis`` stall left extra beats queued, and latency stayed above 7 while ``m_axis_tready`` was high again.
      - medium
      - The credit count equals the loop length of 8, so the queue drains after a stall and latency returns to at most 7.
-     - bench run backpressure (not yet run)
+     - bench run backpressure, passing
