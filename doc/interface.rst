@@ -407,11 +407,11 @@ again.
   port is ANDed with ``rst_n``, so no ``s_axis`` handshake happens at an edge
   that samples ``rst_n`` low. It is first high in the cycle after edge R+4,
   and the first beat can be accepted at edge R+5.
-* ``m_axis_tvalid`` is low after edge L, because its register and the output
-  queue are cleared at every edge that samples ``rst_n`` low, like the
-  ``s_axis_tready`` register. A beat handshaked on ``m_axis`` at or before L
-  is delivered. Every beat accepted before L and not handshaked by L
-  is discarded, and every command accepted before L that has not completed is
+* ``m_axis_tvalid`` is low after edge L+1, because its register and the
+  output queue are cleared from the top's reset register, which samples
+  ``rst_n`` at L. A beat handshaked on ``m_axis`` at or before L+1 is
+  delivered. Every beat accepted before L and not handshaked by L+1 is
+  discarded, and every command accepted before L that has not completed is
   abandoned.
 * Reset clears the active query mask, the staging mask, every match counter
   and status field, the output queue and every pipeline stage. The contents

@@ -5,7 +5,6 @@ module spf_collector
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         pin_rst_n,
   input  logic                         scan_en,
   input  logic                         tuple_beat,
   input  logic                         tuple_last,
@@ -255,7 +254,7 @@ module spf_collector
 
   // Track FIFO occupancy
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!rst_n) begin
       fifo_count <= '0;
       write_select <= FIFO_DEPTH'(1);
       read_select <= FIFO_DEPTH'(1);
@@ -328,7 +327,7 @@ module spf_collector
 
   // Load output valid
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (output_free) begin
       m_axis_tvalid <= fifo_nonempty | lane_beat;
@@ -336,7 +335,7 @@ module spf_collector
   end
 
   // Load output side band
-  // These need no reset. The valid register is cleared from the pin, so the
+  // These need no reset. The valid register is cleared in reset, so the
   // gate stays open through reset and loads known values from the lanes and
   // the emptied queue.
   assign next_keep = fifo_nonempty ? head_keep : match_valid;
@@ -362,7 +361,7 @@ module spf_collector
 
   // Return credits
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!rst_n) begin
       credit_return <= 1'b0;
     end else begin
       credit_return <= m_axis_tvalid & m_axis_tready;

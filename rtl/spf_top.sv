@@ -310,7 +310,6 @@ module spf_top
   spf_collector u_collector (
     .clk,
     .rst_n(rst_q),
-    .pin_rst_n(rst_n),
     .scan_en,
     .tuple_beat,
     .tuple_last,
