@@ -216,6 +216,13 @@ scan-shift:
 	python3 scripts/check_scan.py --log $(SCAN_BUILD)/scan.log \
 	  --top-map $(TOP_BUILD)/scan/spf_top_scan_map.tsv --lane-map $(LANE_BUILD)/scan/spf_lane_scan_map.tsv
 
+# Draw the routed lane for the documents
+.PHONY: picture-lane
+
+picture-lane:
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/lane.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+
 # Check the shared IR budget and the SLVT share
 check-targets:
 	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top
