@@ -58,7 +58,8 @@
       "+test=malformed",
       "+test=reset_traffic",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=bist_fault +stuck_macro=u_macro +stuck_bit=0 +stuck0_macro=g_column[0],g_column[2],g_column[4] +stuck0_bit=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -192,6 +192,54 @@ package spf_stimulus_pkg;
       encode();
     endfunction
 
+    // Draw an equality for every query and column, each query in a bucket
+    // of its own. Values stay off 0 and 0xfff so that v-1 and v+1 remain in
+    // the bucket, and a set given as complement_of lends its inverted values.
+    function void draw_equalities(spf_query_set complement_of = null);
+      bit value_used[COLUMNS][1 << OFFSET_BITS];
+      int chosen;
+      drawn = 1'b1;
+      mask = '1;
+      equality_ranges = 0;
+      narrow_ranges = 0;
+
+      // choose one bucket for each query
+      for (int r = 0; r < ROWS; r++) row_used[r] = 1'b0;
+      chosen = 0;
+      while (chosen < QUERIES) begin
+        int r;
+        r = $urandom_range(0, ROWS - 1);
+        if (!row_used[r]) chosen++;
+        row_used[r] = 1'b1;
+      end
+      used_rows.delete();
+      for (int r = 0; r < ROWS; r++) begin
+        if (row_used[r]) used_rows.push_back(r);
+      end
+
+      // give each column its own order of buckets and distinct values
+      for (int c = 0; c < COLUMNS; c++) begin
+        int order[$];
+        order = used_rows;
+        order.shuffle();
+        for (int q = 0; q < QUERIES; q++) begin
+          bit [OFFSET_BITS-1:0] value;
+          if (complement_of != null) begin
+            value = ~complement_of.low[q][c][OFFSET_BITS-1:0];
+          end else begin
+            do value = 12'($urandom_range(1, (1 << OFFSET_BITS) - 2)); while (value_used[c][value]);
+            value_used[c][value] = 1'b1;
+          end
+          has_range[q][c] = 1'b1;
+          low[q][c] = {8'(order[q]), value};
+          high[q][c] = low[q][c];
+          equality_ranges++;
+          narrow_ranges++;
+        end
+      end
+      encode();
+    endfunction
+
     // bucket encoding of every range
     function void encode();
       for (int c = 0; c < COLUMNS; c++) begin

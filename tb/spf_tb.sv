@@ -11,8 +11,10 @@ module spf_tb;
   localparam int LATENCY_LIMIT = 7;
   localparam int LATENCY_EMPTY_QUEUE = 6;
   localparam int SWAP_STALL_LIMIT = 350;
+  localparam int SWAP_STALL_EDGES = 260;
   localparam int BIST_CYCLES_LIMIT = 16000;
-  localparam int BIST_CYCLES_MIN = 3 * 10 * ROWS;
+  localparam int BIST_QUEUE_EDGES = 7716;
+  localparam int BIST_HANDSHAKE_EDGES = 7718;
   localparam int RESET_EDGES_MIN = 16;
   localparam int READY_EDGE = 5;
   localparam int STAGE_SETTLE_EDGES = 16;
@@ -176,17 +178,25 @@ module spf_tb;
     record = timing.pop_front();
     seen = m_axis_tdata;
 
-    // fill the BIST cycle count
+    // check the BIST duration
+    // With m_axis_tready high from the command on, the status beat enters
+    // the queue and leaves at fixed edges. A stall can only delay both.
     if (expect_beat.is_bist_status) begin
       int figure;
+      bit clean;
       figure = int'(edge_number - bist_edge);
+      clean = (record.low_stamp == ready_low_edges);
       bist_field = int'(seen[STATUS_BIST_CYCLES_LSB +: 16]);
       bist_seen_status = 1'b1;
       expect_beat.data[STATUS_BIST_CYCLES_LSB +: 16] = seen[STATUS_BIST_CYCLES_LSB +: 16];
       seen_bist_cycles = seen[STATUS_BIST_CYCLES_LSB +: 16];
       $display("[edge %0d] BIST status beat: bist_cycles %0d, %0d edges from the command to the handshake, bist_fail %h",
                edge_number, bist_field, figure, seen[STATUS_FAIL_LSB +: MACROS]);
-      if (bist_field < BIST_CYCLES_MIN) fail($sformatf("bist_cycles %0d is below the %0d edges of three March C- groups", bist_field, BIST_CYCLES_MIN));
+      if (clean && bist_field != BIST_QUEUE_EDGES)
+        fail($sformatf("bist_cycles %0d with m_axis_tready high, %0d expected", bist_field, BIST_QUEUE_EDGES));
+      if (clean && figure != BIST_HANDSHAKE_EDGES)
+        fail($sformatf("BIST status beat handshaked %0d edges after the command, %0d expected", figure, BIST_HANDSHAKE_EDGES));
+      if (bist_field < BIST_QUEUE_EDGES) fail($sformatf("bist_cycles %0d is below %0d", bist_field, BIST_QUEUE_EDGES));
       if (bist_field > figure) fail($sformatf("bist_cycles %0d exceeds the %0d edges to the handshake", bist_field, figure));
       if (figure > BIST_CYCLES_LIMIT) fail($sformatf("BIST took %0d cycles", figure));
       if (bist_release_edge != 0 && bist_release_edge <= bist_edge + longint'(bist_field))
@@ -271,6 +281,9 @@ module spf_tb;
         bist_release_edge = 0;
         bist_seen_status = 1'b0;
       end
+
+      // time the stall only with m_axis_tready high from edge H on
+      if (m_axis_tready !== 1'b1) stop_clean = 1'b0;
     end
   endtask
 
@@ -284,6 +297,8 @@ module spf_tb;
         model.swap_stall = 16'(stop_low);
         $display("[edge %0d] swap done, stall %0d edges", edge_number, stop_low);
         if (stop_low > SWAP_STALL_LIMIT) fail($sformatf("swap stall %0d edges", stop_low));
+        if (stop_clean && stop_low != SWAP_STALL_EDGES)
+          fail($sformatf("swap stall %0d edges with m_axis_tready high, %0d expected", stop_low, SWAP_STALL_EDGES));
         if (stop_clean && stop_low > worst_swap_stall) worst_swap_stall = stop_low;
       end
       OP_BIST: begin
@@ -335,16 +350,21 @@ module spf_tb;
     m_fire = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
 
     // edges that sample reset
+    // The output stage is cleared from the top reset register, so a beat
+    // can still be handshaked at L+1 and the model is reset after that edge.
     if (rst_n !== 1'b1) begin
       if (s_axis_tready !== 1'b0) fail("s_axis_tready is not low at an edge that samples rst_n low");
       if (s_fire) fail("s_axis handshake at an edge that samples rst_n low");
-      if (low_run == 0) begin
-        reset_low_edge = edge_number;
+      if (!m_axis_tready) ready_low_edges++;
+      if (low_run == 0) reset_low_edge = edge_number;
+      if (low_run < 2) begin
         if (armed && m_fire) check_output();
-        enter_reset();
-        armed = 1'b1;
+        if (low_run == 1) begin
+          enter_reset();
+          armed = 1'b1;
+        end
       end else if (m_axis_tvalid !== 1'b0) begin
-        fail("m_axis_tvalid is not low after the first edge that samples rst_n low");
+        fail("m_axis_tvalid is not low after edge L+1");
       end
       low_run++;
       return;

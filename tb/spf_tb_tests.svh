@@ -1,35 +1,75 @@
 // Pauraque-SPF testbench runs
 
-  // memory number of a macro path given to the simulation models
-  function automatic int find_text(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return i;
+  // memory instances by number, as bist_fail orders them
+  string memory_paths[MACROS];
+  int memory_bits[MACROS];
+
+  function automatic void fill_memory_table();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        memory_paths[LANE_MACROS*lane + c] = $sformatf("u_lane%0d.g_column[%0d].u_column.u_accept_ram.u_macro", lane, c);
+        memory_bits[LANE_MACROS*lane + c] = ACCEPT_BITS;
+        memory_paths[LANE_MACROS*lane + COLUMNS + c] = $sformatf("u_lane%0d.g_column[%0d].u_column.u_edge_ram.u_macro", lane, c);
+        memory_bits[LANE_MACROS*lane + COLUMNS + c] = EDGE_BITS;
+      end
     end
-    return -1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      memory_paths[LANES*LANE_MACROS + c] = $sformatf("u_staging.g_column[%0d].u_accept_ram.u_macro", c);
+      memory_bits[LANES*LANE_MACROS + c] = ACCEPT_BITS;
+      memory_paths[LANES*LANE_MACROS + COLUMNS + c] = $sformatf("u_staging.g_column[%0d].u_edge_ram.u_macro", c);
+      memory_bits[LANES*LANE_MACROS + COLUMNS + c] = EDGE_BITS;
+    end
+    memory_paths[MACROS-1] = "u_staging.u_bounds_ram.u_macro";
+    memory_bits[MACROS-1] = 256;
   endfunction
 
-  function automatic int memory_number(string path);
-    int at;
-    int column;
-    int lane;
-    bit edge_ram;
-    bit accept_ram;
-    column = -1;
-    at = find_text(path, "g_column[");
-    if (at >= 0) column = int'(path.getc(at + 9)) - int'("0");
-    edge_ram = (find_text(path, "u_edge_ram") >= 0);
-    accept_ram = (find_text(path, "u_accept_ram") >= 0);
-    if (find_text(path, "u_lane") == 0) begin
-      lane = int'(path.getc(6)) - int'("0");
-      if (lane < 0 || lane >= LANES || column < 0 || column >= COLUMNS || !(edge_ram || accept_ram)) return -1;
-      return LANE_MACROS * lane + (edge_ram ? COLUMNS : 0) + column;
+  // Match a fault pattern as the memory models do. Alternatives are
+  // separated by commas, and the dot-separated parts of one alternative
+  // must be found in the path in order.
+  function automatic bit ordered_parts(string path, string pattern);
+    int start;
+    int from;
+    start = 0;
+    from = 0;
+    while (start <= pattern.len()) begin
+      int stop;
+      int found;
+      string part;
+      stop = start;
+      while (stop < pattern.len() && pattern[stop] != ".") stop++;
+      part = pattern.substr(start, stop - 1);
+      found = -1;
+      for (int i = from; i + part.len() <= path.len() && found < 0; i++) begin
+        if (path.substr(i, i + part.len() - 1) == part) found = i;
+      end
+      if (part.len() == 0 || found < 0) return 1'b0;
+      from = found + part.len();
+      start = stop + 1;
     end
-    if (find_text(path, "u_staging") == 0) begin
-      if (find_text(path, "u_bounds_ram") >= 0) return LANES * LANE_MACROS + 2 * COLUMNS;
-      if (column < 0 || column >= COLUMNS || !(edge_ram || accept_ram)) return -1;
-      return LANES * LANE_MACROS + (edge_ram ? COLUMNS : 0) + column;
+    return 1'b1;
+  endfunction
+
+  function automatic bit named_by(string path, string patterns);
+    int start;
+    start = 0;
+    while (start <= patterns.len()) begin
+      int stop;
+      stop = start;
+      while (stop < patterns.len() && patterns[stop] != ",") stop++;
+      if (ordered_parts(path, patterns.substr(start, stop - 1))) return 1'b1;
+      start = stop + 1;
     end
-    return -1;
+    return 1'b0;
+  endfunction
+
+  // memories that one pattern and bit make faulty
+  function automatic bit [MACROS-1:0] faulty_memories(string pattern, int bit_index);
+    bit [MACROS-1:0] hit;
+    hit = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (bit_index >= 0 && bit_index < memory_bits[m] && named_by({"spf_tb.dut.", memory_paths[m]}, pattern)) hit[m] = 1'b1;
+    end
+    return hit;
   endfunction
 
   // background tuple sender
@@ -162,6 +202,63 @@
     send_tuples(300);
     read_status();
     read_counters(1'b1);
+
+    sweep_comparators();
+    read_status();
+    read_counters(1'b0);
+  endtask
+
+  // Observe every comparator of every lane directly. Each query has an
+  // equality on every column in a bucket of its own, so a tuple can match
+  // only its own query, and the second set complements every value.
+  task automatic sweep_comparators();
+    spf_query_set first;
+    first = null;
+    for (int phase = 0; phase < 2; phase++) begin
+      in_beat_t writes[$];
+      int cases[$];
+      previous_queries = null;
+      queries = new();
+      queries.draw_equalities(first);
+      queries.stage_commands(writes);
+      $display("[edge %0d] comparator sweep %0d: staging %0d writes", edge_number, phase, writes.size());
+      send_all(writes);
+      staging_ok = 1'b1;
+      swap();
+
+      // one tuple per query at v, and one per column at v-1 and v+1
+      for (int q = 0; q < QUERIES; q++) begin
+        cases.push_back(q * 16 + 15);
+        for (int c = 0; c < COLUMNS; c++) begin
+          cases.push_back(q * 16 + 2 * c);
+          cases.push_back(q * 16 + 2 * c + 1);
+        end
+      end
+      cases.shuffle();
+      foreach (cases[i]) begin
+        bit [TUPLE_BITS-1:0] tuples[SLOTS];
+        bit [QUERIES-1:0] intended;
+        int q;
+        int column;
+        int step;
+        q = cases[i] / 16;
+        column = (cases[i] % 16 == 15) ? -1 : (cases[i] % 16) / 2;
+        step = (column < 0) ? 0 : ((cases[i] % 2) ? 1 : -1);
+        for (int c = 0; c < COLUMNS; c++) begin
+          bit [CODE_BITS-1:0] code;
+          code = queries.low[q][c];
+          if (c == column) code[OFFSET_BITS-1:0] = code[OFFSET_BITS-1:0] + OFFSET_BITS'(step);
+          tuples[0][CODE_BITS*c +: CODE_BITS] = code;
+        end
+        for (int k = 1; k < SLOTS; k++) tuples[k] = tuples[0];
+        intended = (column < 0) ? (QUERIES'(1) << q) : '0;
+        if (queries.range_match(tuples[0]) != intended)
+          fail($sformatf("sweep tuple for query %0d column %0d step %0d matches %h", q, column, step, queries.range_match(tuples[0])));
+        send(tuple_beat(tuples, 4'hf, i % 8 == 7));
+      end
+      show_counts($sformatf("comparator sweep %0d", phase));
+      first = queries;
+    end
   endtask
 
   // BIST on every memory
@@ -187,23 +284,39 @@
     send_tuples(300);
     read_status();
     read_counters(1'b1);
+
+    // run again from the state that the first run left
+    send_command(OP_BIST);
+    send_tuples(20);
+    read_status();
   endtask
 
-  // BIST with one faulty memory
+  // BIST with read bits stuck in the memories that the patterns name
   task automatic test_bist_fault();
-    string path;
-    int number;
+    string pattern;
     int bit_index;
-    if (!$value$plusargs("stuck_macro=%s", path)) fail("bist_fault needs +stuck_macro");
-    if (!$value$plusargs("stuck_bit=%d", bit_index)) bit_index = -1;
-    number = memory_number(path);
-    if (number < 0) fail({"stuck_macro names no memory: ", path});
-    $display("spf_tb: %s is memory %0d, stuck bit %0d", path, number, bit_index);
-    model.faulty[number] = 1'b1;
+    bit [MACROS-1:0] stuck_one;
+    bit [MACROS-1:0] stuck_zero;
+    fill_memory_table();
+    stuck_one = '0;
+    stuck_zero = '0;
+    if ($value$plusargs("stuck_macro=%s", pattern) && $value$plusargs("stuck_bit=%d", bit_index))
+      stuck_one = faulty_memories(pattern, bit_index);
+    if ($value$plusargs("stuck0_macro=%s", pattern) && $value$plusargs("stuck0_bit=%d", bit_index))
+      stuck_zero = faulty_memories(pattern, bit_index);
+    if ((stuck_one | stuck_zero) == '0) fail("bist_fault needs +stuck_macro or +stuck0_macro naming a memory");
+    $display("spf_tb: %0d memories with a bit stuck at 1, %0d with a bit stuck at 0, bist_fail %h expected",
+             $countones(stuck_one), $countones(stuck_zero), stuck_one | stuck_zero);
+    model.faulty = stuck_one | stuck_zero;
+
     reset_and_wait();
     send_tuples(20);
     send_command(OP_BIST);
     send_tuples(20);
+    read_status();
+
+    // clear the reported flags by reset
+    reset_and_wait();
     read_status();
   endtask
 

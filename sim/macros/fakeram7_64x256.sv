@@ -13,9 +13,10 @@ module fakeram7_64x256 (
   localparam int BITS = 256;
 
   logic [BITS-1:0] memory [WORDS];
-  logic [BITS-1:0] stuck_mask;
+  logic [BITS-1:0] stuck_one;
+  logic [BITS-1:0] stuck_zero;
 
-  // Find the parts of a pattern in order
+  // Find the parts of one alternative in order
   function automatic bit ordered_parts(string path, string pattern);
     int start;
     int from;
@@ -47,31 +48,61 @@ module fakeram7_64x256 (
     return 1'b1;
   endfunction
 
-  // Set up fault hook
-  // With +stuck_macro=PATTERN and +stuck_bit=N, read bit N of every
-  // instance whose path holds the dot-separated parts of PATTERN in order is
-  // held at 1. Parts are matched inside names, because a flattened netlist
-  // joins and prefixes the RTL's instance names (u_g_column[3].u_column...).
+  // Try each comma-separated alternative
+  function automatic bit named_by(string path, string patterns);
+    int start;
+
+    start = 0;
+    while (start <= patterns.len()) begin
+      int stop;
+
+      stop = start;
+      while (stop < patterns.len() && patterns[stop] != ",") begin
+        stop++;
+      end
+      if (ordered_parts(path, patterns.substr(start, stop - 1))) begin
+        return 1'b1;
+      end
+      start = stop + 1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Set up fault hooks
+  // +stuck_macro=PATTERN with +stuck_bit=N holds read bit N at 1 in every
+  // instance that PATTERN names, and +stuck0_macro with +stuck0_bit holds a
+  // bit at 0, which wins where both name the same bit. A pattern lists
+  // alternatives separated by commas, and an alternative names an instance
+  // when its dot-separated parts are found in the path in order. Parts are
+  // matched inside names, because a flattened netlist joins and prefixes the
+  // RTL's instance names (u_g_column[3].u_column...).
   initial begin
     string pattern;
     string path;
     string compact;
     int stuck_bit;
 
-    stuck_mask = '0;
+    stuck_one = '0;
+    stuck_zero = '0;
+    path = $sformatf("%m");
+    compact = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        compact = {compact, path.substr(i, i)};
+      end
+    end
+
     if ($value$plusargs("stuck_macro=%s", pattern) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
-      path = $sformatf("%m");
-      compact = "";
-      for (int i = 0; i < path.len(); i++) begin
-        if (path[i] != "\\" && path[i] != " ") begin
-          compact = {compact, path.substr(i, i)};
-        end
-      end
-      if (ordered_parts(compact, pattern) && stuck_bit >= 0 && stuck_bit < BITS) begin
-        stuck_mask[stuck_bit] = 1'b1;
-      end
-      if (stuck_mask != '0) begin
+      if (named_by(compact, pattern) && stuck_bit >= 0 && stuck_bit < BITS) begin
+        stuck_one[stuck_bit] = 1'b1;
         $display("%m: read bit %0d stuck at 1", stuck_bit);
+      end
+    end
+
+    if ($value$plusargs("stuck0_macro=%s", pattern) && $value$plusargs("stuck0_bit=%d", stuck_bit)) begin
+      if (named_by(compact, pattern) && stuck_bit >= 0 && stuck_bit < BITS) begin
+        stuck_zero[stuck_bit] = 1'b1;
+        $display("%m: read bit %0d stuck at 0", stuck_bit);
       end
     end
   end
@@ -90,7 +121,7 @@ module fakeram7_64x256 (
         if (we_in) begin
           memory[addr_in] <= wd_in;
         end
-        rd_out <= memory[addr_in] | stuck_mask;
+        rd_out <= (memory[addr_in] | stuck_one) & ~stuck_zero;
       end
     end else begin
       rd_out <= 'x;
