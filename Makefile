@@ -65,14 +65,14 @@ $(LANE_NETLIST): $(LANE_SYNTH_STAMP) ;
 # Synthesize the top with the lane as a black box
 # The lane's slow timing view and abstract are read once the lane layout has written them.
 TOP_SYNTH_STAMP := $(TOP_SYNTH)/synth.sha256
-LANE_TIMING_VIEW = $(wildcard $(LANE_VIEWS)/spf_lane_SS.lib)
-LANE_ABSTRACT = $(wildcard $(LANE_VIEWS)/spf_lane.lef)
+LANE_TIMING_VIEW = $(LANE_VIEWS)/spf_lane_SS.lib
+LANE_ABSTRACT = $(LANE_VIEWS)/spf_lane.lef
 TOP_SYNTH_COMMAND = $(SYNTH_RUN) -top spf_top -out $(TOP_SYNTH) -sdc $(TOP_SDC) -blackbox spf_lane \
   -block_lib "$(LANE_TIMING_VIEW)" -block_lef "$(LANE_ABSTRACT)" -files "$(TOP_RTL)"
 
 synth-top: $(TOP_SYNTH_STAMP)
 
-$(TOP_SYNTH_STAMP): FORCE
+$(TOP_SYNTH_STAMP): FORCE views-lane
 	$(call run_stage,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_TIMING_VIEW) $(LANE_ABSTRACT),$(TOP_SYNTH_COMMAND))
 
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP) ;
@@ -108,14 +108,14 @@ xcheck:
 	$(call sim4_run,spf_xcheck_tb,1,-f tb/xcheck.f) 2>&1 | tee $(SIM_BUILD)/xcheck.log
 
 # Check constraints and taps before routing
-# Each level is checked on its placed DEF once the layout has one, else on its synthesized netlist.
+# Each level is checked on the DEF of its placement.
 early: early-lane early-top
 
-early-lane: $(LANE_NETLIST)
-	$(SIGNOFF) run signoff/spf_lane.toml --early $(firstword $(wildcard $(LANE_PLACED_DEF)) $(LANE_NETLIST))
+early-lane: place-lane
+	$(SIGNOFF) run signoff/spf_lane.toml --early $(LANE_PLACED_DEF)
 
-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/spf_top.toml --early $(firstword $(wildcard $(TOP_PLACED_DEF)) $(TOP_NETLIST))
+early-top: place-top
+	$(SIGNOFF) run signoff/spf_top.toml --early $(TOP_PLACED_DEF)
 
 # Check the lock, the design description, the bench, coverage and mutants
 # The lane is tested where it stands in the top's bench, so its mutants are drawn from the lane's modules.
@@ -135,6 +135,9 @@ layout-check-lane: final-lane
 # Layout of each level
 -include flow/lane/lane.mk
 -include flow/top/top.mk
+
+# Lay out the top on the lane's abstract and timing views
+floorplan-top: views-lane
 
 LANE_PLACED_DEF ?= $(LANE_RESULTS)/3_place.odb.def
 TOP_PLACED_DEF ?= $(TOP_RESULTS)/3_place.odb.def
