@@ -48,6 +48,14 @@ if {$sdc_mode eq "shift"} {
   # feed-through to scan_out is never a transfer. Held at 1, the chain ends are
   # timed from their last flops as in shift.
   set_case_analysis 1 [get_ports test_mode]
+
+  # Give scan enable the cycles of a shift period
+  # Sign-off times the scan_en paths in shift at 10 ns, and holds scan_en at 0
+  # in func and bist. Timed at 740 ps here, they made the resizer build a tree of
+  # about 3,500 cells for a speed that scan_en never runs at. The hold check stays
+  # at the launch edge, so scan_en still gets its hold repair.
+  set_multicycle_path -setup 13 -from [get_ports scan_en]
+  set_multicycle_path -hold 12 -from [get_ports scan_en]
 }
 
 # Collar select

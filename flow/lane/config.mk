@@ -49,9 +49,10 @@ export LANE_PIN_LAYER = M5
 export LANE_PIN_TRACKS = 2
 
 # Power grid
-# The M5 pitch is an eighth of a slice, so the straps fall at the same places in every slice and clear every macro edge.
+# The M5 pitch is a sixteenth of a slice, so the straps fall at the same places in every slice. The offset puts three strap pairs over the rows of each channel, one near each end, and the last pair of a slice then stands over the joint of two abutted macros.
 export LANE_RAIL_WIDTH = 0.018
-export LANE_M5_PITCH = 5.184
+export LANE_M5_PITCH = 2.592
+export LANE_M5_OFFSET = 2.5
 export LANE_M6_PITCH = 5.4
 export LANE_M5_WIDTH = 0.12
 export LANE_M6_WIDTH = 0.288
@@ -60,6 +61,10 @@ export LANE_M6_WIDTH = 0.288
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(LANE_DIR)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LANE_DIR)/post_route.tcl
 
 # Placement
 # Cells take about 7,000 of the 15,000 um2 left beside the macros, so a target density of 0.60 lets the column logic gather under its macros and still leaves room for repair buffers.

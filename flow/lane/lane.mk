@@ -24,7 +24,7 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_WORK
 # Every other setting counts as a floorplan setting.
 LANE_KEYS_place = PLACE_DENSITY GPL_% POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL SCAN_CHAINS SCAN_MAX_LENGTH SCAN_MAP_FILE LANE_PORT_BUFFER
 LANE_KEYS_cts = LANE_CLOCK_% CTS_% PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-LANE_KEYS_route = %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_% DRT_% FILL_CELLS
+LANE_KEYS_route = %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% DRT_% FILL_CELLS
 LANE_KEYS_final = USE_FILL %_FINAL_REPORT_TCL GDS_%
 lane_empty :=
 lane_space := $(lane_empty) $(lane_empty)
@@ -79,7 +79,7 @@ lane-check-cts: lane-check-place
 	$(call lane_check,cts,flow/lane/pre_cts.tcl flow/lane/post_cts.tcl $(LANE_SDC),$(call lane_settings,$(LANE_KEYS_cts)),4_1_cts)
 
 lane-check-route: lane-check-cts
-	$(call lane_check,route,,$(call lane_settings,$(LANE_KEYS_route)),5_1_grt)
+	$(call lane_check,route,flow/lane/pre_route.tcl flow/lane/post_route.tcl,$(call lane_settings,$(LANE_KEYS_route)),5_1_grt)
 
 lane-check-final: lane-check-route
 	$(call lane_check,final,,$(call lane_settings,$(LANE_KEYS_final)),6_1_fill)

@@ -10,9 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M6 straps are the lane's supply pins, so the top joins them from M7 anywhere over the lane.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $::env(LANE_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(LANE_M5_WIDTH) -spacing 0.072 -pitch $::env(LANE_M5_PITCH) -offset 1.5
+add_pdn_stripe -grid core -layer M2 -width $::env(LANE_RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(LANE_M5_WIDTH) -spacing 0.072 -pitch $::env(LANE_M5_PITCH) -offset $::env(LANE_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width $::env(LANE_M6_WIDTH) -spacing 0.096 -pitch $::env(LANE_M6_PITCH) -offset 0.5
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the macros
