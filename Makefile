@@ -42,12 +42,12 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check xcheck early check-floorplan layout-check-lane equiv-lane
+CI_TARGETS := check xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
 
-.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check layout-check-lane FORCE
+.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check layout-check-lane layout-check-top FORCE
 
 FORCE:
 
@@ -131,6 +131,9 @@ LAYOUT_CHECKS := placement,macros,grid,routing,slack
 
 layout-check-lane: final-lane
 	$(SIGNOFF) run signoff/spf_lane.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
+
+layout-check-top: final-top
+	$(SIGNOFF) run signoff/spf_top.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/top-layout
 
 # Layout of each level
 -include flow/lane/lane.mk
@@ -218,6 +221,24 @@ scan-shift:
 	$(call sim4_run,spf_scan_tb,1,-f $(SCAN_BUILD)/scan.f) > $(SCAN_BUILD)/scan.log 2>&1 || true
 	python3 scripts/check_scan.py --log $(SCAN_BUILD)/scan.log \
 	  --top-map $(TOP_BUILD)/scan/spf_top_scan_map.tsv --lane-map $(LANE_BUILD)/scan/spf_lane_scan_map.tsv
+
+# Prove the routed top equal to the RTL
+# The lanes are compared at their pins as boxes with the lane's timing view, and are proved at their own level. As for the lane, scan is held off and the chain outputs are taken out of both designs.
+TOP_EQUIV = $(shell readlink -f $(TOP_BUILD))/equiv
+TOP_EQUIV_LIBS = $(LANE_EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(LANE_VIEWS)/spf_lane_SS.lib
+
+.PHONY: equiv-top
+
+equiv-top: final-top
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/inputs
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/inputs/stages
+	$(call equiv_ref,spf_top,$(TOP_EQUIV)/inputs/rtl.v,$(TOP_RTL),$(TOP_EQUIV_LIBS),spf_lane,scan_out) > $(TOP_EQUIV)/reference.log 2>&1
+	sed -e '/^ *scan_in,$$/{N;s/,\n *scan_out);/);/}' -e 's/^ *output \[75:0\] scan_out;/ wire [75:0] scan_out;/' \
+	  $(TOP_RESULTS)/6_final.v > $(TOP_EQUIV)/inputs/routed.v
+	! grep -q 'output.*scan_out' $(TOP_EQUIV)/inputs/routed.v
+	$(call equiv_job,spf_top,inputs/rtl.v,inputs/routed.v,$(TOP_EQUIV_LIBS),inputs/stages,clk,scan_en:0) > $(TOP_EQUIV)/job.yaml
+	cd $(TOP_EQUIV) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # Draw the routed lane for the documents
 .PHONY: picture-lane
