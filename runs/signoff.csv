@@ -1,0 +1,18 @@
+name,figure,value
+spf_lane,bench_bist_cycles,7718
+spf_lane,bench_cycles,9513
+spf_lane,bench_latency_cycles,6
+spf_lane,bench_swap_stall_cycles,260
+spf_lane,bench_tuples_per_cycle,4
+spf_lane,cell_area_um2,7483.21
+spf_lane,core_area_um2,28822.2
+spf_lane,die_area_um2,29614.5
+spf_lane,excepted_endpoints,0
+spf_lane,exceptions,5
+spf_lane,hold_slack_ns,0.00723
+spf_lane,period_ns,0.74
+spf_lane,power_mw,101.26
+spf_lane,setup_slack_ns,0.025727
+spf_lane,synth_cells,27915
+spf_lane,timed_endpoints,83289
+spf_lane,wire_length_um,383658
