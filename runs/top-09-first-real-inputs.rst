@@ -79,3 +79,19 @@ stand-in lane had its pins spread more evenly.
 
 Run 14 puts the ``m_axis`` stream controls at the middle of the east edge.
 The collector changes were asked for.
+
+Run 14
+------
+
+Run 14 placed ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and
+``m_axis_tuser`` within 5 um of the middle of the east edge. The
+``m_axis_tready`` path did not improve (-122.7 ps), because the buffer tree
+to the 290 registers and the output multiplexer take the time, not the pin
+wire. Placed WNS with the test controls at 0 was -141.6 ps (TNS -10,039 ps),
+hold +24.3 ps, and the overflow 1,663 (115% at worst). The change was taken
+back, and the pin plan of run 13 stands.
+
+The congestion map of run 13 (``build/top/3_6_place_repair_timing_congestion.png``)
+shows the lower half of the spine and the band under the north lanes busy
+from end to end, and the middle band, between the staging macros, lightly
+used. Neither the detailed router nor a drop analysis was run.

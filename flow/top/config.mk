@@ -12,23 +12,26 @@ SCAN_DIR := $(abspath $(TOP_DIR)/../scan)
 export SDC_FILE = $(TOP_SDC)
 export ASAP7_USE_VT ?= LVT RVT SLVT
 
-# Lane abstract and timing view
+# Lane abstract and timing views
 export LANE_LEF = $(LANE_VIEWS)/spf_lane.lef
 export LANE_LIB = $(LANE_VIEWS)/spf_lane_SS.lib
 
 # Macros
+STAGING_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+               $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(LANE_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(LANE_LIB)
+export ADDITIONAL_LIBS = $(STAGING_LIBS) $(LANE_LIB)
 
-# Corner
-# Placement is timed at the slow corner only, the one the lane view is written for.
+# Corners
+# Each corner reads the lane view written for it. Steps that take one corner read the slow one.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIBS) $(LANE_VIEWS)/spf_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIBS) $(LANE_VIEWS)/spf_lane_FF.lib
 
 # Outline
 # The die is two lanes wide and two lanes plus the spine high, see geometry.tcl.
@@ -64,17 +67,49 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.50
+# Spread the spine logic thinly. At 0.50 the logic settled in the lower half
+# of the spine and the global route overflowed by about 2,100 along the pin
+# edge of the south lanes. The cells fill about a sixth of the free rows.
+export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/repair_timing.tcl
 
-# Leave the ports without buffers. Every port but s_axis_tready meets a
-# register next to its pin, and the rst_n to s_axis_tready gate has only
-# about 120 ps between the two port budgets, less than two port buffers take.
-export DONT_BUFFER_PORTS = 1
+# Buffer every port, as sign-off wants a buffer where a port meets logic.
+export DONT_BUFFER_PORTS = 0
+export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Scan chains
 export SCAN_STITCH_TCL = $(SCAN_DIR)/stitch_chains.tcl
 export SCAN_CHAINS = 12
 export SCAN_MAX_LENGTH = 900
 export SCAN_MAP_FILE = $(TOP_BUILD)/scan/spf_top_scan_map.tsv
+
+# Clock tree
+# The lane views carry their own insertion delay on clk, and the tree builder
+# balances the lane clock pins against it.
+export TOP_CLOCK_LAYER = M5
+export LANE_INSERTION_SLOW = 208.8
+export LANE_INSERTION_FAST = 121.8
+export LANE_CLOCK_WINDOW = 15
+export LANE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+# The repair after global routing is left out. It buffered some 24,000 long
+# nets that broke no limit and overflowed the route, so setup is repaired after the tree only.
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final
+# The lane GDS is merged in, and the staging macros stay empty cells.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

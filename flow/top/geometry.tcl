@@ -2,9 +2,7 @@
 
 set lane_margin 5.0
 set lane_channel 10.0
-# The spine is 110 um rather than 100 so that the 1,800 east-west wires pass
-# the 84 um staging edge macros of the west columns on M2, M4 and M6.
-set spine_height 110.0
+set aspect_ratio 1.40
 set core_inset 1.08
 set row_height 0.27
 set site_width 0.054
@@ -34,11 +32,16 @@ set lane_west_x [expr {ceil($lane_margin / $lane_x_grid - 1e-6) * $lane_x_grid}]
 set lane_east_x [snap_down [expr {$lane_west_x + $lane_width + $lane_channel}] $lane_x_grid]
 set lane_south_y [expr {ceil($lane_margin / $row_height - 1e-6) * $row_height}]
 set spine_bottom [expr {ceil(($lane_south_y + $lane_height) / $row_height - 1e-6) * $row_height}]
+set die_width [expr {ceil(($lane_east_x + $lane_width + $lane_margin) / $lane_x_grid - 1e-6) * $lane_x_grid}]
+
+# Size the spine for the aspect ratio
+# The spine takes whatever height the ratio leaves above the lanes, in whole
+# rows, which also gives the band under the lane pins room beside the staging macros.
+set spine_height [expr {$die_width / $aspect_ratio - $spine_bottom - $lane_height - $lane_margin}]
 set spine_top [expr {$spine_bottom + [snap_near $spine_height $row_height]}]
 set lane_north_y $spine_top
 
 # Size the die around the lanes
-set die_width [expr {ceil(($lane_east_x + $lane_width + $lane_margin) / $lane_x_grid - 1e-6) * $lane_x_grid}]
 set die_height [expr {ceil(($lane_north_y + $lane_height + $lane_margin) / $row_height - 1e-6) * $row_height}]
 set channel_center [expr {($lane_west_x + $lane_width + $lane_east_x) / 2.0}]
 set spine_center [expr {($spine_bottom + $spine_top) / 2.0}]

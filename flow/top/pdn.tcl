@@ -14,8 +14,8 @@ set strap_pitch 10.8
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -pitch $strap_pitch -offset 1.35 \
-  -spacing [expr {$strap_pitch / 2 - 0.12}]
+add_pdn_stripe -grid top_grid -layer M5 -width 0.216 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
+  -spacing [expr {$strap_pitch / 4 - 0.216}]
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch [expr {2 * $strap_pitch}] -offset 5.4 \
   -spacing [expr {$strap_pitch - 0.288}]
 

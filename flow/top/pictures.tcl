@@ -13,10 +13,16 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
 read_lef $::env(LANE_VIEWS)/spf_lane.lef
-read_def $::env(TOP_RESULTS)/$stage.odb.def
+set def_file $::env(TOP_RESULTS)/$stage.odb.def
+if {![file exists $def_file]} {
+  set def_file $::env(TOP_RESULTS)/$stage.def
+}
+read_def $def_file
 
 # Route the placed layout globally for the congestion map
-if {$stage ne "2_floorplan"} {
+# The DEF carries no route guides, so the map comes from a global route of its own.
+set congestion [expr {$stage in {3_place 3_6_place_repair_timing 4_cts 5_1_grt}}]
+if {$congestion} {
   set_routing_layers -signal M2-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 10 -allow_congestion
@@ -53,7 +59,7 @@ proc draw_congestion {file} {
 
 # Draw the die, and the congestion once placed
 set script "draw_layout $pictures/${stage}_layout.png"
-if {$stage ne "2_floorplan"} {
+if {$congestion} {
   append script "; draw_congestion $pictures/${stage}_congestion.png"
 }
 gui::show $script false

@@ -23,3 +23,19 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}[e
 foreach pin $held {
   $pin setPlacementStatus PLACED
 }
+
+# Buffer the chain ends at their ports
+# The flow buffered the ports before stitching, while scan_out was still tied
+# low, and the stitched AND gate of a chain end can then drive its port directly.
+set buffered 0
+foreach port [get_ports scan_out*] {
+  set net [get_nets -of_objects $port]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net $net -buffer_name scan_out_buffer -net_name scan_out_gate
+  incr buffered
+}
+set_dont_touch [get_cells -quiet scan_out_buffer*]
+puts "scan: $buffered chain ends buffered at their ports"

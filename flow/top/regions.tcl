@@ -26,11 +26,11 @@ proc keep_in_region {name low_x low_y high_x high_y pattern} {
 keep_in_region ingress_ready $core_inset $spine_bottom [expr {$lane_west_x + 40.0}] [expr {$spine_bottom + 30.0}] \
   {^u_ingress\.(tready_q|credits_q|stopped_q|release_q|tuple_beat|command_valid|slot_valid|malformed_q)}
 
-# Keep the output stage at the result pins. Its registers drive m_axis and
-# count on m_axis_tready, each with 330 ps spent outside, while the lane
-# match registers and the queue reach it in a full cycle.
+# Keep the output stage at the result pins. Its registers drive m_axis, and
+# its clock gates and queue count take m_axis_tready, each with 330 ps spent
+# outside, while the lane match registers and the queue reach it in a full cycle.
 keep_in_region result_output [expr {$die_width - $lane_margin - 40.0}] $spine_bottom [expr {$die_width - $core_inset}] $spine_top \
-  {^u_collector\.(m_axis_t|output_keep|fifo_count|write_select|read_select)}
+  {^u_collector\.(m_axis_t|g_output_data|g_output_gate|output_keep|fifo_count|write_select|read_select)}
 
 # Keep the credit return in the middle of the spine. It is loaded from
 # m_axis_tready at the east edge and read by the ready logic at the west
