@@ -40,7 +40,7 @@ which covering runs have passed and which are still to be made.
      - A ``scan_en`` registered at the lane edge becomes a scan flip-flop fed by its scan enable. The lane chains start a cycle late and the first 0 shifted through it drops scan enable for the lane.
      - medium
      - ``scan_en`` and ``test_mode`` are static buffered nets, never registered, with a ``shift`` budget.
-     - scan shift simulation through all 76 chains, passing on the routed lane and the placed top; the routed top is not yet run
+     - scan shift simulation through all 76 chains (``make scan-shift``), passing on the routed lane and the placed top of run top-09; not yet run on the routed top
    * - R6
      - A 256-address March C- run over the 64-word bounds macro wraps its address, so element r0 w1 reads ones written at an alias address and fails a good macro.
      - medium
@@ -50,7 +50,7 @@ which covering runs have passed and which are still to be made.
      - The bounds macro at the middle of the spine blocked M1 to M4 on the cut that about 1,830 wires cross, leaving 91% of the usable M4 and M6 tracks in demand, and it stood on the clock channel.
      - medium
      - The bounds macro stands under column 3 of the west lanes, and the middle of the spine is free of macros.
-     - top global route with no overflow and its spine congestion map, not yet met (2,206 overflows under lane 3 in top run 13)
+     - top global route with no overflow and its spine congestion map, not yet met: run top-14 routed with no router violation, but its global route ended 2,626 tracks over the adjusted capacity, densest between the collector and the pin edge of ``u_lane3`` (map in ``runs/images/top-14-spine-congestion.png``)
    * - R8
      - Counted from handshake to handshake, the first pipeline had seven register stages and used up the latency limit of 7, so no queue or retiming stage could be added.
      - medium
