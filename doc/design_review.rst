@@ -40,7 +40,7 @@ which covering runs have passed and which are still to be made.
      - A ``scan_en`` registered at the lane edge becomes a scan flip-flop fed by its scan enable. The lane chains start a cycle late and the first 0 shifted through it drops scan enable for the lane.
      - medium
      - ``scan_en`` and ``test_mode`` are static buffered nets, never registered, with a ``shift`` budget.
-     - scan shift simulation through all 76 chains (``make scan-shift``), passing on the routed lane and the placed top of run top-09; not yet run on the routed top
+     - scan shift simulation through all 76 chains (``make scan-shift``), passing on the routed lane of run lane-10 and the routed top of run top-14
    * - R6
      - A 256-address March C- run over the 64-word bounds macro wraps its address, so element r0 w1 reads ones written at an alias address and fails a good macro.
      - medium

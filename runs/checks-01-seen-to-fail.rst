@@ -62,3 +62,8 @@ every lane, and the check exited 1::
     SCAN chain 13 broken
     check_scan: FAIL chain 13: broken in simulation, map says 813 flops
     check_scan: 72 of 76 chains shift as mapped, longest 814 flops, 5 failures
+
+On the routed netlists of runs lane-10 and top-14 (``make scan-shift``) all
+76 chains shifted as mapped::
+
+    check_scan: 76 of 76 chains shift as mapped, longest 814 flops, 0 failures
