@@ -28,7 +28,7 @@ set east_lane_high [expr {$lane_east_x + $lane_width - 2.0}]
 # slot enters or leaves on the half of the spine that faces its lanes.
 set north_tuples [concat [bus_bits s_axis_tdata 8 255] [bus_bits s_axis_tkeep 0 31]]
 set south_tuples [concat [bus_bits s_axis_tdata 256 511] [bus_bits s_axis_tkeep 32 63] \
-  [bus_bits s_axis_tdata 0 7] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready]
+  [bus_bits s_axis_tdata 0 7] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready rst_n]
 set north_results [concat [bus_bits m_axis_tdata 0 127] [bus_bits m_axis_tkeep 0 15]]
 set south_results [concat [bus_bits m_axis_tdata 128 255] [bus_bits m_axis_tkeep 16 31]]
 set_io_pin_constraint -pin_names $north_tuples -region left:$spine_middle-$spine_high
@@ -43,8 +43,10 @@ set result_controls {m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready}
 set_io_pin_constraint -pin_names $result_controls -region right:[expr {$spine_middle - 5.0}]-[expr {$spine_middle + 5.0}]
 
 # Keep the ready logic together, because s_axis_tready is computed from
-# the beat at the port (valid, user and opcode bits).
-set ready_pins [concat s_axis_tvalid s_axis_tuser s_axis_tready [bus_bits s_axis_tdata 0 7]]
+# the beat at the port (valid, user and opcode bits). rst_n joins the group,
+# because the port budgets leave only 122 ps for its AND gate in front of
+# s_axis_tready, and the pin-cleared ingress registers stand beside it.
+set ready_pins [concat rst_n s_axis_tvalid s_axis_tuser s_axis_tready [bus_bits s_axis_tdata 0 7]]
 set_io_pin_constraint -group -order -pin_names $ready_pins
 
 # Scan ports of the west lanes cross lane 2 on M7, those of the east lanes
@@ -60,11 +62,3 @@ set_io_pin_constraint -pin_names [chain_ports 0 11] -region bottom:$west_lane_lo
 set clock_x [expr {[snap_near [expr {$channel_center - 0.016}] 0.064] + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0.4] -pin_size {0.032 0.8} -force_to_die_boundary
 puts [format "clk pin at %.3f on the south edge" $clock_x]
-
-# Put the reset beside the clock
-# The registers cleared from the pin stand at both ends of the spine (the
-# ingress west, the collector east), so the middle of the die halves the
-# longer of the two runs.
-set reset_x [expr {$clock_x + 30 * 0.064}]
-place_pin -pin_name rst_n -layer M7 -location [list $reset_x 0.4] -pin_size {0.032 0.8} -force_to_die_boundary
-puts [format "rst_n pin at %.3f on the south edge" $reset_x]
