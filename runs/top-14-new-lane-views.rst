@@ -108,3 +108,42 @@ violation. The hold repair after the tree put in 3,134 buffers.
 The global route congestion map of the spine is
 ``build/top/5_1_grt_congestion.png``. The densest band is the lower half of
 the spine between the collector and the pin edge of ``u_lane3``.
+
+Sign-off
+--------
+
+The whole sign-off run (``build/scratch/top_be/signoff``) ran on this
+layout. Lock, size, design, bench, coverage, gatesim, equiv, rtl, macros,
+grid, placement, routing, antenna, power, corners, parasitics, electrical,
+sdc, exceptions, lvs and ir passed, and their rows were taken out of
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - ``rst_n`` to ``s_axis_tready``, SS (ns)
+     - -0.164
+     - -0.244
+   * - other setup misses, func, SS
+     - 23, worst -0.050 ns
+     - 41, worst -0.068 ns
+   * - hold, func (ns)
+     - -0.014, 13 endpoints
+     - -0.020, 16 endpoints
+   * - port register skew, SS (ns)
+     - 0.046, 85 registers
+     - 0.044, 13 registers
+   * - static drop, VDD / VSS
+     - 2.08% (worst net)
+     - 1.89% / 2.14%
+   * - router violations
+     - 0
+     - 0
+
+The checks that remain open are slack, clocks and constrained (the figures
+above, and the 64 ``scan_out`` ports of the lane chains, which the lane view
+leaves without a timing arc), crossings (the same 64 chain ends, taken as
+asynchronous) and structure (24 unread ``s_axis_tdata`` inputs of the RTL).
