@@ -593,14 +593,19 @@ south-east.
      - Derivation
      - Value
    * - Die width
-     - 5 + 249 + 10 + 249 + 5 (edge, lane, channel, lane, edge)
-     - 518 um
+     - 5.184 + 250.992 + 9.936 + 250.992 + 5.184 (edge, lane, channel, lane, edge)
+     - 522.288 um
    * - Die height
-     - 5 + 130 + 100 + 130 + 5 (edge, lane, spine, lane, edge)
-     - 370 um
+     - 5.13 + 117.99 + 126.9 + 117.99 + 5.13 (edge, lane, spine, lane, edge)
+     - 373.14 um
    * - Aspect ratio
-     - 518 / 370
+     - 522.288 / 373.14
      - 1.40
+
+The lane outline comes from its synthesized area (below), and the spine
+height from the aspect ratio of 1.4:1, which gives 126.9 um instead of the
+100 um first planned. Edges and the channel are whole multiples of the lane
+placement grid of 0.432 um (width) and the row height of 0.27 um (height).
 
 The 10 um channel between the two lanes of a row carries the clock trunk and
 top wiring. The 5 um edge outside the lanes holds the pins and the wiring to
@@ -712,10 +717,13 @@ The die height follows from the lane height.
      - After the first synthesis
    * - Cell area
      - about 8,700 um2
-     - not yet run
+     - 5,545 um2 synthesized, 6,494 um2 with the scan swap and taps
    * - Lane height
      - 130 um
-     - not yet run
+     - 115.83 um of core (429 rows), 117.99 um of die
+   * - Lane width
+     - 249 um
+     - 248.832 um of core (six slices of 41.472 um), 250.992 um of die
 
 The lane pins are on its pin edge, grouped by column slice (``tuple_code``,
 ``cfg_accept``, ``cfg_edge`` and ``cfg_bound`` of column c, 236 pins a slice),
