@@ -117,5 +117,76 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - -
      - 141,160
 
+Later runs, on the RTL with the gated output register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 10 10 8 16
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Area (um2)
+   * - lane-10 to lane-12
+     - GDS
+     - +13.0 (flow, final)
+     - 0
+     - met
+     - 9 edges, 1 track each
+     - 0 (router), 0 V1.S.3
+     - 7,483 cells
+   * - lane-13
+     - sign-off
+     - +25.7
+     - 0
+     - +7.2
+     - -
+     - 0 judged
+     - 7,483 cells
+   * - top-10 (run 10)
+     - placed
+     - -351.1 (rst_n to s_axis_tready)
+     - -1,220
+     - -
+     - 2,233
+     - -
+     - -
+   * - top-11 (run 11)
+     - sign-off timing, layout
+     - -202
+     - -
+     - -18
+     - 314
+     - 0 (router)
+     - -
+   * - top-12, top-13
+     - sign-off timing
+     - -18 to -50
+     - -
+     - -23 to -14
+     - 772 to 1,953
+     - 0 (router)
+     - -
+   * - top-14
+     - sign-off
+     - -244 (port path), -68 other
+     - -
+     - -20
+     - 2,626 tracks, free tracks left
+     - 0 judged
+     - 194,887 die
+   * - flat-01
+     - flat timing, func
+     - -312.4 SS, -133.6 FF
+     - -2,386 SS
+     - -6.9 FF
+     - -
+     - -
+     - -
+
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
