@@ -31,12 +31,12 @@ registers kept). The counts are those of ``build/<level>/synth/summary.txt``.
      - 6.4%
      - about 30,000
 
-The flop counts match the plan (about 12,900 a lane, at most 10,500 in the
+The flop counts match the planned figures (about 12,900 a lane, at most 10,500 in the
 top). The top is within 4% of its estimate. The lane has 40% of its
 estimate: the 768 comparators a lane are about six cells each and the merge
 about four a query and column, so the logic between the flops is far smaller
 than the estimate assumed. ``QUERIES`` is already at the top of its range of
-32 to 64, so it stays at 64, which is the setting nearest the plan. Cells
+32 to 64, so it stays at 64, which is the setting nearest the planned size. Cells
 were neither added nor removed to reach a size. The lane outline is sized
 from this area (run lane-04), not from the planned count.
 
