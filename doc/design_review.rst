@@ -29,8 +29,8 @@ which covering runs have passed and which are still to be made.
    * - R3
      - With ``rst_n`` falling just before an edge, ``s_axis_tready`` still held its old value, so a beat was handshaked while the ingress was in reset and lost.
      - medium
-     - The ``s_axis_tready`` register and the credit counter are cleared from the ``rst_n`` pin, and the port is ANDed with ``rst_n``.
-     - bench run reset_traffic, passing
+     - The ``s_axis_tready`` register and the credit counter are cleared from the ``rst_n`` pin, and the port is ANDed with ``rst_n``. The AND gate drives only the port; the ingress accept leaves the pin out, and the registers that it loads at the first reset edge are cleared from the top reset register one edge later.
+     - bench run reset_traffic, passing; sign-off timing of the ``rst_n`` to ``s_axis_tready`` port path at the top
    * - R4
      - ``bist_mode`` was held constant by case analysis in both ``func`` and ``bist``, yet a register switches it at full speed, so its path to the 1,272 collar selects of a lane was timed in no mode and a first BIST write could be lost.
      - medium

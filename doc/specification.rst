@@ -463,7 +463,15 @@ on the west edge. The ``m_axis`` output stage at the east end is cleared one
 edge later from the top reset register, so ``m_axis_tvalid`` is low after
 edge L+1. The ``s_axis_tready`` port is
 also ANDed with ``rst_n``, which makes a path from the ``rst_n`` pin to the
-``s_axis_tready`` pin within one cycle. The ingress holds the
+``s_axis_tready`` pin within one cycle. The AND gate drives the port alone:
+the ingress takes its accept from the ``s_axis_tready`` register without the
+pin term, so the pin reaches no other logic through it. At edge L the port
+refuses the beat on ``s_axis``, but the ingress beat registers, the stop flag
+and the malformed-slot flags may load it; the top reset register is low from
+L, so they are cleared at L+1, before the beat reaches the command decoder, a
+counter or a lane register that the lane reset does not clear. A beat loaded
+so runs no further through the lanes than a beat accepted at L-1, which the
+lane reset discards. The ingress holds the
 ``s_axis_tready`` register low until it loads 1 at edge R+4, so the first
 beat is accepted at R+5, two edges after the lanes left reset.
 

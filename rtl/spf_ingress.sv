@@ -55,8 +55,17 @@ module spf_ingress
 
   // Drive ready
   // The pin term keeps any edge that samples reset from completing a handshake.
+  // The AND gate drives the port alone, so that the path from the rst_n pin to
+  // the s_axis_tready pin holds one gate.
   assign s_axis_tready = tready_q & pin_rst_n;
-  assign accept = s_axis_tvalid & s_axis_tready;
+
+  // Accept a beat
+  // The accept leaves out the pin term. At the first edge that samples rst_n
+  // low, the port refuses the beat, but the registers below may load it; the
+  // reset register is low from that edge, so they are cleared at the next edge
+  // before the beat reaches a command, a counter or a lane register that the
+  // lane reset does not clear.
+  assign accept = s_axis_tvalid & tready_q;
   assign accept_tuple = accept & ~s_axis_tuser;
 
   // Classify slots
