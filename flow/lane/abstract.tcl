@@ -36,9 +36,11 @@ if {$routed} {
   read_spef $::env(LANE_SPEF)
 }
 
-# Read the mission constraints without drivers
+# Read the flow's constraints without drivers
 # A driving cell on clk would be counted into every arc of the view. Behind a built tree the port budgets count from the mean clock arrival.
-set ::sdc_mode func
+# The flow's mode holds test_mode at 1, so the chain ends keep their arcs from the clock to scan_out, which the top times in shift;
+# in func and bist the same arcs are timed at the mission clock, where the top holds test_mode at 0 on its own port.
+set ::sdc_mode flow
 set ::sdc_drivers 0
 set ::clock_tree_built $routed
 read_sdc $::env(LANE_SDC)
