@@ -60,6 +60,68 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 
 report_lanes $top_means
 
+# Clock pins of the registers below a clock gate, through the buffers of its subtree
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_pin_arrival {pins corner} {
+  set times [lmap pin $pins { clock_pin_arrival [get_pins $pin] $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clock the output gates earlier
+# The m_axis port registers sit behind the collector's output clock gates,
+# whose gate and subtree put them up to 44 ps after the mean arrival at the
+# slow corner (run top-14), beyond the 37 ps that port registers may lie from
+# it. Each gate whose registers lie more than the window late is moved to the
+# net that feeds its clock buffer, one tree level up, at most twice.
+foreach gate [$block getInsts] {
+  if {![string match {u_collector.g_output_gate*} [$gate getName]]} continue
+  set pins [gated_clock_pins $gate]
+  for {set step 1} {$step <= 2} {incr step} {
+    set offset [expr {[mean_pin_arrival $pins slow] - [dict get $top_means slow]}]
+    puts [format "cts: %s, %d registers %+.1f ps from the top mean" [$gate getName] [llength $pins] $offset]
+    if {$offset <= $::env(LANE_CLOCK_WINDOW)} break
+    set clock_in [$gate findITerm CLK]
+    set net [$clock_in getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $clock_in disconnect
+    $clock_in connect $upper
+    if {[llength [$net getITerms]] == 1} {
+      set leaf [$driver getInst]
+      $driver disconnect
+      [$leaf findITerm A] disconnect
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s moved one tree level up" [$gate getName]]
+  }
+}
+
 # Report the staging macro clock pins
 foreach corner $::env(CORNERS) {
   set staging {}
@@ -76,11 +138,19 @@ foreach corner $::env(CORNERS) {
 report_clock_skew
 
 # Repair setup and hold at both corners
-# The feed-through from rst_n and the setup of scan_en are left out, as in
-# the repair after placement (repair_timing.tcl). Later stages of the flow
-# inherit both exceptions, and sign-off times the committed constraints.
-set_false_path -from [get_ports rst_n] -to [get_ports s_axis_tready]
+# The setup of scan_en is left out, as in the repair after placement
+# (repair_timing.tcl). Later stages of the flow inherit the exception, and
+# sign-off times the committed constraints.
 set_false_path -setup -from [get_ports scan_en]
+
+# Give the scan inputs 30 ps of hold margin
+# The tree estimate after placement put the fast corner's mean arrival 24 ps
+# later than the extracted layout did (280.3 against 256.4 ps in run top-14),
+# and the first flops of 9 to 16 chains, west of the mean reference register,
+# then missed hold from their scan_in ports by up to 20 ps at sign-off while
+# the flow read them met. The repair here works to a minimum input delay of
+# -30 ps; sign-off times the committed 0.
+set_input_delay {*}$outside -min -30 [get_ports scan_in*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,12 +4,10 @@
 # that placement used and otherwise drives long wires with xp33 inverters.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Leave two groups of paths out of the setup repair
-# Both are far out of reach and make the repair judge the whole clock out of
-# reach, so it stops early on every other path. rst_n to s_axis_tready crosses
-# about 390 um between port budgets of 296 and 300 ps. scan_en is free in the
-# flow constraints but constant in every sign-off mode, so its setup into the
-# scan and clock gate enables is never judged. Hold stays repaired, and sign-off
-# still times the feed-through.
-set_false_path -from [get_ports rst_n] -to [get_ports s_axis_tready]
+# Leave the setup of scan_en out of the repair
+# scan_en is free in the flow constraints but constant in every sign-off mode
+# and timed at 10 ns in shift, so its setup into the scan and clock gate
+# enables at the mission clock is never judged; out of reach, it made the
+# repair judge the whole clock out of reach and stop early on every other
+# path. Hold stays repaired.
 set_false_path -setup -from [get_ports scan_en]

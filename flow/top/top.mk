@@ -18,9 +18,13 @@ TOP_DATED_VIEWS = $(LANE_VIEWS)/spf_lane.lef $(LANE_VIEWS)/spf_lane_SS.lib
 
 # Run the stock flow on the top settings
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# The top also bars SLVT buffers and inverters: in run top-14 the tree's hold
+# repair and the long-wire buffering put in about 13,000 of them, which took
+# the routed top to 29.8% SLVT cells against the limit of 25%.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(ORFS_ARGS) \
   TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(call orfs_keep_synthesis,$(TOP_RESULTS)) $(addprefix -o ,$(TOP_DATED_HOOKS) $(TOP_DATED_VIEWS))
 
 # Settings of each stage after the floorplan, by name in config.mk
