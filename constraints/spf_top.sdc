@@ -41,12 +41,29 @@ if {$sdc_mode eq "shift"} {
   # Hold scan enable and test mode low in functional and BIST use
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+
+  # Hold the lane chain ends low in functional and BIST use
+  # Each lane gates its 16 chain ends with test_mode, so they are 0 while
+  # test_mode is 0; the lane equivalence proof, with test_mode at 0, shows
+  # them equal to the RTL's constant 0. The lane timing view has only the arcs
+  # from the clock, which carry no constant, so the case stands in for the
+  # lane's gates.
+  set_case_analysis 0 [get_pins {u_lane*/scan_out*}]
 } else {
   # Hold test mode high in the flow
   # test_mode is static in every mode and only gates the chain ends, so its
   # feed-through to scan_out is never a transfer. Held at 1, the chain ends are
   # timed from their last flops as in shift.
   set_case_analysis 1 [get_ports test_mode]
+
+  # Give the chain ends the cycles of a shift period
+  # The chain ends change only while test_mode is 1, where sign-off times them
+  # in shift at 10 ns. Timed at 740 ps here, the paths from the lane chain
+  # ends across the die to the south edge missed by about 220 ps after the
+  # tree and drew buffers for a speed that they never run at. The hold check
+  # stays at the launch edge.
+  set_multicycle_path -setup 13 -to [get_ports scan_out*]
+  set_multicycle_path -hold 12 -to [get_ports scan_out*]
 }
 
 # Collar select

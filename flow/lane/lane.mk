@@ -106,9 +106,18 @@ route-lane: grt-lane
 	$(call lane_def,5_route)
 
 # Write the final database, netlist, parasitics and GDS
-# The GDS is streamed by the flow's KLayout merge.
+# The GDS is streamed by the flow's KLayout merge. The flow merges again on
+# every call, and each merge writes a new date into the GDS, which a sign-off
+# verdict on the old GDS then no longer covers. So the stage runs only when
+# the routed database or the final stamp has changed in content.
+LANE_FINAL_STAMP = $(LANE_STAMPS)/final_done.sha256
 final-lane: route-lane lane-check-final
-	$(LANE_FLOW) finish
+	@hash=$$(cat $(LANE_RESULTS)/5_route.odb $(LANE_STAMPS)/final.sha256 | sha256sum | cut -c1-64); \
+	if [ -f $(LANE_RESULTS)/6_final.gds ] && [ "$$(cat $(LANE_FINAL_STAMP) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "lane: final stage up to date"; \
+	else \
+	  $(LANE_FLOW) finish && echo "$$hash" > $(LANE_FINAL_STAMP); \
+	fi
 
 # Write the abstract early, then with the timing view
 lef-lane: floorplan-lane

@@ -102,12 +102,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+# Setup slack in ps that an SLVT cell's paths must keep after its swap back to LVT
+# The routed top's slack came out within about 20 ps of the tree's estimate.
+export TOP_VT_FLOOR = 25
 
 # Routing
 # The repair after global routing is left out. It buffered some 24,000 long
 # nets that broke no limit and overflowed the route, so setup is repaired after the tree only.
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO after detailed routing, on extracted wires, see eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/eco.tcl
 
 # Final
 # The lane GDS is merged in, and the staging macros stay empty cells.

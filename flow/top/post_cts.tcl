@@ -6,29 +6,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc clock_pin_arrival {pin corner} {
-  with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc lane_offset {lane corner top_mean} {
-  set insertion $::env(LANE_INSERTION_[string toupper $corner])
-  set arrival [clock_pin_arrival $lane/clk $corner]
-  return [expr {$arrival + $insertion - $top_mean}]
-}
-
-proc report_lanes {top_means} {
-  dict for {corner top_mean} $top_means {
-    puts [format "cts: %s corner, mean clock arrival at the top registers %.1f ps" $corner $top_mean]
-    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-      puts [format "cts: %s corner, %s registers %+.1f ps from the top mean" $corner $lane [lane_offset $lane $corner $top_mean]]
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_util.tcl]
 
 # Compare the lane registers with the top registers
 # A lane register is clocked at its clk pin plus the lane's own insertion
@@ -60,44 +38,19 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 
 report_lanes $top_means
 
-# Clock pins of the registers below a clock gate, through the buffers of its subtree
-proc gated_clock_pins {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_pin_arrival {pins corner} {
-  set times [lmap pin $pins { clock_pin_arrival [get_pins $pin] $corner }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # Clock the output gates earlier
 # The m_axis port registers sit behind the collector's output clock gates,
 # whose gate and subtree put them up to 44 ps after the mean arrival at the
 # slow corner (run top-14), beyond the 37 ps that port registers may lie from
 # it. Each gate whose registers lie more than the window late is moved to the
 # net that feeds its clock buffer, one tree level up, at most twice.
-foreach gate [$block getInsts] {
-  if {![string match {u_collector.g_output_gate*} [$gate getName]]} continue
+set output_gates {}
+foreach inst [$block getInsts] {
+  if {[string match {u_collector.g_output_gate*} [$inst getName]]} {
+    lappend output_gates $inst
+  }
+}
+foreach gate $output_gates {
   set pins [gated_clock_pins $gate]
   for {set step 1} {$step <= 2} {incr step} {
     set offset [expr {[mean_pin_arrival $pins slow] - [dict get $top_means slow]}]
@@ -151,7 +104,25 @@ set_false_path -setup -from [get_ports scan_en]
 # the flow read them met. The repair here works to a minimum input delay of
 # -30 ps; sign-off times the committed 0.
 set_input_delay {*}$outside -min -30 [get_ports scan_in*]
-repair_timing_helper
+
+# Repair setup, then hold, then swap spare SLVT cells back to LVT
+# In run top-14 the routed top had 29.8% SLVT cells against the limit of 25%:
+# the setup repair swaps cells to SLVT, and the hold repair put in about 3,000
+# SLVT buffers. Barring SLVT buffers from every repair (run top-15) left the
+# long wires to the lanes with LVT buffer chains 60 to 70 ps short, and the
+# repair's own power recovery does nothing while any path misses (run top-16).
+# So the setup repair may use SLVT, the hold repair uses no SLVT buffer, and
+# recover_vt.tcl swaps back every SLVT cell whose paths keep the floor.
+report_slvt_share "before repair"
+protect_port_buffers
+repair_timing_helper -setup
+report_slvt_share "after setup repair"
+set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
+repair_timing_helper -hold
+report_slvt_share "after hold repair"
+source [file join [file dirname [info script]] recover_vt.tcl]
+recover_vt $::env(TOP_VT_FLOOR)
+report_slvt_share "after swapping back"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

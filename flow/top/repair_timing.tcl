@@ -11,3 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair judge the whole clock out of reach and stop early on every other
 # path. Hold stays repaired.
 set_false_path -setup -from [get_ports scan_en]
+
+# Keep the port buffers through the repair
+source [file join [file dirname [info script]] clock_util.tcl]
+protect_port_buffers

@@ -18,10 +18,7 @@ TOP_DATED_VIEWS = $(LANE_VIEWS)/spf_lane.lef $(LANE_VIEWS)/spf_lane_SS.lib
 
 # Run the stock flow on the top settings
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
-# The top also bars SLVT buffers and inverters: in run top-14 the tree's hold
-# repair and the long-wire buffering put in about 13,000 of them, which took
-# the routed top to 29.8% SLVT cells against the limit of 25%.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(ORFS_ARGS) \
   TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
@@ -32,8 +29,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $
 TOP_KEYS_place = PLACE_DENSITY GPL_% PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL IO_PLACER_% POST_GLOBAL_PLACE_TCL \
   PRE_REPAIR_TIMING_POST_PLACE_TCL DONT_BUFFER_PORTS TOP_PORT_BUFFER SCAN_STITCH_TCL SCAN_CHAINS SCAN_MAX_LENGTH SCAN_MAP_FILE
 TOP_KEYS_cts = TOP_CLOCK_LAYER LANE_INSERTION_% LANE_CLOCK_% CTS_% PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-TOP_KEYS_route = MIN_CLK_ROUTING_LAYER %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_% DRT_% FILL_CELLS
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TOP_VT_FLOOR
+TOP_KEYS_route = POST_DETAIL_ROUTE_TCL MIN_CLK_ROUTING_LAYER %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_% DRT_% FILL_CELLS
 TOP_KEYS_final = USE_FILL %_FINAL_REPORT_TCL GDS_% ADDITIONAL_GDS
 top_empty :=
 top_space := $(top_empty) $(top_empty)
@@ -91,10 +88,10 @@ top-check-place: top-check-floorplan
 	$(call top_check,place,flow/top/regions.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/repair_timing.tcl flow/scan/stitch_chains.tcl,$(call top_settings,$(TOP_KEYS_place)); cat $(LANE_VIEWS)/spf_lane_SS.lib $(LANE_VIEWS)/spf_lane_FF.lib | sha256sum,3_1_place_gp_skip_io)
 
 top-check-cts: top-check-place
-	$(call top_check,cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl $(TOP_SDC),$(call top_settings,$(TOP_KEYS_cts)),4_1_cts)
+	$(call top_check,cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/recover_vt.tcl $(TOP_SDC),$(call top_settings,$(TOP_KEYS_cts)),4_1_cts)
 
 top-check-route: top-check-cts
-	$(call top_check,route,,$(call top_settings,$(TOP_KEYS_route)),5_1_grt)
+	$(call top_check,route,flow/top/eco.tcl flow/top/clock_util.tcl flow/top/recover_vt.tcl,$(call top_settings,$(TOP_KEYS_route)),5_1_grt)
 
 top-check-final: top-check-route
 	$(call top_check,final,flow/top/final_report.tcl,$(call top_settings,$(TOP_KEYS_final)); sha256sum < $(LANE_GDS),6_1_fill)

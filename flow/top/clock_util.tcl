@@ -1,0 +1,99 @@
+# Clock and cell reports shared by the hooks after the tree and the ECO
+
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc lane_offset {lane corner top_mean} {
+  set insertion $::env(LANE_INSERTION_[string toupper $corner])
+  set arrival [clock_pin_arrival $lane/clk $corner]
+  return [expr {$arrival + $insertion - $top_mean}]
+}
+
+proc report_lanes {top_means} {
+  dict for {corner top_mean} $top_means {
+    puts [format "cts: %s corner, mean clock arrival at the top registers %.1f ps" $corner $top_mean]
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+      puts [format "cts: %s corner, %s registers %+.1f ps from the top mean" $corner $lane [lane_offset $lane $corner $top_mean]]
+    }
+  }
+}
+
+# Clock pins of the registers below a clock gate, through the buffers of its subtree
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_pin_arrival {pins corner} {
+  set times [lmap pin $pins { clock_pin_arrival [get_pins $pin] $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc report_slvt_share {when} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "cts: %s, %d of %d standard cells SLVT (%.1f%%)" $when $slvt $total [expr {100.0 * $slvt / $total}]]
+}
+
+# Keep the buffer at each port
+# Sign-off wants a buffer wherever a port meets logic, and the setup repair
+# after the tree of run 17 removed the one behind s_axis_tvalid. Each buffer
+# that is the only load of an input port or the driver of an output port is
+# marked dont_touch before a repair.
+proc protect_port_buffers {} {
+  set kept 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in $clock_ports} continue
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+    } else {
+      set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    if {[llength $pins] != 1} continue
+    set cell [get_cells -of_objects $pins]
+    if {[string match BUF* [get_property [get_property $cell liberty_cell] name]]} {
+      set_dont_touch $cell
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}

@@ -1,0 +1,101 @@
+# Top ECO on the routed layout
+
+# The tree and its repairs work on estimated wires. Extracted, the routed top
+# of run 17 had its mean clock arrival 63 ps earlier than the estimate at the
+# slow corner (351.9 against 414.9 ps), the collector output registers 35 to
+# 42 ps after that mean, and 252 setup misses to -52.8 ps on the long wires to
+# and from the lanes, which the estimate had put within about 10 ps. This hook
+# runs after detailed routing: it extracts the routed wires, reads the
+# constraints again, moves output clock gates, repairs setup and hold, swaps
+# spare SLVT cells back, and routes what changed.
+source [file join [file dirname [info script]] clock_util.tcl]
+source [file join [file dirname [info script]] recover_vt.tcl]
+
+proc read_extracted {tag} {
+  set spef $::env(RESULTS_DIR)/5_2_eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Upsize the drivers of nets whose slew is over the limit
+# In run 17 the test_mode net to u_lane2, constant in every mode and so
+# given no timing, was left with a 372 ps slew against 287 ps at the lane pin.
+# The repair's own design repair on extracted wires (run 19) buffered 315
+# long nets with chains of small buffers and cost 200 ps of setup, so only
+# the drivers of the nets that miss are made stronger here.
+proc fix_slew_drivers {limit_ps} {
+  set strong BUFx12f_ASAP7_75t_R
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [$inst isDoNotTouch]} continue
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$strong] 0]
+    puts [format "eco: %s (%s, %.0f ps) resized to %s" [$inst getName] $master $slew $strong]
+    incr resized
+  }
+  puts "eco: $resized slow drivers resized"
+}
+
+proc report_eco {when} {
+  puts "eco: $when"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
+# Read the routed wires and the constraints with the tree built
+read_extracted before
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+set_input_delay {*}$outside -min -30 [get_ports scan_in*]
+report_eco "routed, extracted"
+set slow_mean [mean_clock_arrival clk slow]
+puts [format "eco: slow corner, mean clock arrival at the top registers %.1f ps" $slow_mean]
+
+# Start the incremental route before the first edit
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# Repair setup, hold, then swap spare SLVT cells back, as after the tree
+report_slvt_share "eco, before repair"
+set_dont_use $::env(DONT_USE_CELLS)
+protect_port_buffers
+fix_slew_drivers 300
+repair_timing_helper -setup
+set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
+repair_timing_helper -hold
+recover_vt $::env(TOP_VT_FLOOR)
+report_slvt_share "eco, after repair"
+
+# Legalize and route the changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: $moved cells new or moved"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+read_extracted after
+report_eco "after the ECO, extracted"
