@@ -791,16 +791,19 @@ At 32 the lane macros become 256 x 32 and 256 x 64, and the output keeps its
      - Synthesized
    * - Cells a lane
      - 70,000
-     - not yet run
+     - 27,915 at ``QUERIES`` = 64, its maximum (run synth-01)
    * - Cells in the top
      - 30,000
-     - not yet run
+     - 30,457 (synthesis of runs top-15 to top-17)
    * - Lane utilization
      - 66%
-     - not yet placed
+     - 65.96% at the floorplan (run lane-04)
 
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the outline of both levels is
-added to their sign-off limits, and coverage is collected from then on.
+The RTL is frozen from commit fb43b90, the last change to ``rtl/``, which
+took the reset pin out of the ingress accept (review row R3, top run 14).
+Every later RTL change needs a reason from a sign-off or run report, a review
+finding or a failing test, and names it in its commit message. Coverage of
+lines and branches is collected in CI (``make check``).

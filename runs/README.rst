@@ -92,6 +92,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 1
      - -
      - -
+   * - lane-14
+     - sign-off, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
