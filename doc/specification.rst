@@ -229,7 +229,12 @@ mask.
 
 The swap bus register in the top drives the bus at edge t, the lane bus input
 register takes it at t+1, and the lane writes the row and loads the bounds at
-t+2. ``cfg_row_valid`` is never high while tuples are in a lane pipeline.
+t+2. The accept and edge rows of the bus register are built twice, one set
+for the west lanes and an equal set for the east lanes, both loaded from the
+same staging read data at the same edge, because one set for all four lanes
+stood about 270 um from one pair of lane pins and missed setup at sign-off
+(top run 17). Row, query and bounds stay single, which keeps the top's flops
+within its 12 chains of at most 900. ``cfg_row_valid`` is never high while tuples are in a lane pipeline.
 
 The stall, as defined in *Pauraque-SPF interface*, Stopping commands and the
 ingress, is derived below for a ``SWAP`` accepted at edge H.
@@ -367,8 +372,8 @@ Ports.
    * - Staging read registers, 6 x 192 + 256
      - 1,408
      - not yet run
-   * - Swap bus register
-     - 1,312
+   * - Swap bus register, accept and edge rows in a west and an east set
+     - 1,312 + 1,152
      - not yet run
    * - Ingress port register
      - 579

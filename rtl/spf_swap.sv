@@ -20,6 +20,8 @@ module spf_swap
   output logic                           cfg_bound_valid,
   output logic [QUERY_BITS-1:0]          cfg_query,
   output logic [BOUND_BITS-1:0]          cfg_bound,
+  output logic [COLUMNS*ACCEPT_BITS-1:0] east_accept,
+  output logic [COLUMNS*EDGE_BITS-1:0]   east_edge,
   output logic                           done,
   output logic [15:0]                    swap_stall
 );
@@ -78,6 +80,14 @@ module spf_swap
   end
 
   // Register bus data
+  // The matrix rows have one register set for the west lanes (cfg_accept,
+  // cfg_edge) and an equal one for the east lanes (east_accept, east_edge).
+  // Each bit is loaded from the staging macro of its column, which stands
+  // under the west or the east lane column, and one register for all four
+  // lanes stood about 270 um from one pair of lane pins, which missed setup
+  // at sign-off (top run 17). The synthesis keeps equal registers apart. Row,
+  // query and bounds stay single, which holds the top's flops under the 12
+  // chains of 900.
   spf_clock_gate u_bus_gate (
     .clk,
     .enable(data_valid),
@@ -91,6 +101,8 @@ module spf_swap
     cfg_accept <= read_accept;
     cfg_edge <= read_edge;
     cfg_bound <= read_bounds;
+    east_accept <= read_accept;
+    east_edge <= read_edge;
   end
 
   // Reopen the ingress

@@ -68,6 +68,8 @@ module spf_top
   logic                           cfg_bound_valid;
   logic [QUERY_BITS-1:0]          cfg_query;
   logic [BOUND_BITS-1:0]          cfg_bound;
+  logic [COLUMNS*ACCEPT_BITS-1:0] east_accept;
+  logic [COLUMNS*EDGE_BITS-1:0]   east_edge;
   logic                           swap_done;
   logic [15:0]                    swap_stall;
 
@@ -193,6 +195,8 @@ module spf_top
     .cfg_bound_valid,
     .cfg_query,
     .cfg_bound,
+    .east_accept,
+    .east_edge,
     .done(swap_done),
     .swap_stall
   );
@@ -230,6 +234,7 @@ module spf_top
     .scan_out(scan_out[TOP_CHAINS+0*LANE_CHAINS +: LANE_CHAINS])
   );
 
+  // The east lanes take the east copy of the matrix rows on the swap bus
   spf_lane u_lane1 (
     .clk,
     .rst_n(lane_rst_q[1]),
@@ -237,8 +242,8 @@ module spf_top
     .tuple_code(tuple_code[1*TUPLE_BITS +: TUPLE_BITS]),
     .cfg_row_valid,
     .cfg_row,
-    .cfg_accept,
-    .cfg_edge,
+    .cfg_accept(east_accept),
+    .cfg_edge(east_edge),
     .cfg_bound_valid,
     .cfg_query,
     .cfg_bound,
@@ -285,8 +290,8 @@ module spf_top
     .tuple_code(tuple_code[3*TUPLE_BITS +: TUPLE_BITS]),
     .cfg_row_valid,
     .cfg_row,
-    .cfg_accept,
-    .cfg_edge,
+    .cfg_accept(east_accept),
+    .cfg_edge(east_edge),
     .cfg_bound_valid,
     .cfg_query,
     .cfg_bound,
