@@ -100,6 +100,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-15
+     - sign-off, SIGNOFF PASS (new GDS merge)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -187,6 +195,38 @@ Later runs, on the RTL with the gated output register:
      - 2,626 tracks, free tracks left
      - 0 judged
      - 194,887 die
+   * - top-15
+     - GDS, SLVT buffers barred
+     - -69.3 (scratch timing, routed)
+     - -6,438
+     - -
+     - 2,631
+     - 0 (router)
+     - -
+   * - top-16
+     - GDS, power recovery
+     - -51.1 (tree, flow estimate)
+     - -379
+     - +2.2
+     - -
+     - 0 (router)
+     - -
+   * - top-17
+     - sign-off
+     - -42.3
+     - -803
+     - -2.8
+     - 2,631
+     - 0 judged
+     - 194,887 die
+   * - top-18 to top-22
+     - trials, see record
+     - -32 to -375 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF

@@ -45,3 +45,17 @@ After this run the lane timing views were written again in the flow's mode
 (``flow/lane/abstract.tcl``), so that each has arcs from the clock to the 16
 ``scan_out`` pins. The lane layout, netlist and GDS did not change, so this
 verdict stands for them.
+
+Run 15: the same lane after a new GDS merge
+-------------------------------------------
+
+The flow's final stage merged the lane GDS again during a top run, which
+wrote a new date into the file, and the top's ``levels`` check then found no
+lane verdict on that GDS. ``flow/lane/lane.mk`` now merges only when the
+routed lane changes, and the whole lane sign-off ran once more on the current
+GDS (same layout)::
+
+    signoff run signoff/spf_lane.toml --out build/signoff/spf_lane
+    SIGNOFF PASS spf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+It ran beside a top layout run and took about 25 minutes.

@@ -26,20 +26,33 @@ proc read_extracted {tag} {
 # The repair's own design repair on extracted wires (run 19) buffered 315
 # long nets with chains of small buffers and cost 200 ps of setup, so only
 # the drivers of the nets that miss are made stronger here.
+# Slews are read with test_mode free, since sign-off judges the slew of the
+# test_mode net although every mode holds it constant; the port buffer that
+# drives it (run 23: a BUFx2 at 350 ps) is resized too.
 proc fix_slew_drivers {limit_ps} {
   set strong BUFx12f_ASAP7_75t_R
   set resized 0
+  unset_case_analysis [get_ports test_mode]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] || [$inst isDoNotTouch]} continue
+    if {![string match BUF* $master] || $master eq $strong} continue
     set pin [get_pins -quiet [$inst getName]/Y]
     if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit_ps} continue
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$strong] 0]
+    set kept [$inst isDoNotTouch]
+    set cell [get_cells [$inst getName]]
+    if {$kept} {
+      unset_dont_touch $cell
+    }
+    replace_cell $cell [lindex [get_lib_cells */$strong] 0]
+    if {$kept} {
+      set_dont_touch $cell
+    }
     puts [format "eco: %s (%s, %.0f ps) resized to %s" [$inst getName] $master $slew $strong]
     incr resized
   }
+  set_case_analysis 1 [get_ports test_mode]
   puts "eco: $resized slow drivers resized"
 }
 
@@ -65,11 +78,23 @@ puts [format "eco: slow corner, mean clock arrival at the top registers %.1f ps"
 global_route -start_incremental
 set block [ord::get_db_block]
 
+# Clock the swap bus gate earlier where its registers lie late
+# The swap bus registers behind u_swap.u_bus_gate launch the configuration
+# bus to all four lanes. Extracted, run 20 clocked them about 46 ps after the
+# mean (398 against 352 ps), and the paths from them to the far lane pins
+# made 262 of the 330 setup misses (to -35 ps at SS). A gate one tree level
+# up launches them earlier. The output gates stay: moved up in run 18, their
+# registers met the port window but the lane to collector paths lost 30 to
+# 50 ps.
+foreach gate [insts_matching {u_swap.u_bus_gate*}] {
+  lift_clock_gate $gate slow $slow_mean $::env(LANE_CLOCK_WINDOW) 2 eco
+}
+
 # Repair setup, hold, then swap spare SLVT cells back, as after the tree
 report_slvt_share "eco, before repair"
 set_dont_use $::env(DONT_USE_CELLS)
 protect_port_buffers
-fix_slew_drivers 300
+fix_slew_drivers 250
 repair_timing_helper -setup
 set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
 repair_timing_helper -hold
