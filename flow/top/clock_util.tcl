@@ -97,3 +97,48 @@ proc protect_port_buffers {} {
   }
   puts "port buffers kept: $kept"
 }
+
+proc insts_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Move a clock gate up the tree while its registers lie late
+# While the mean arrival of the registers behind the gate lies more than the
+# window after the given mean, the gate's clock pin moves to the net that
+# feeds its clock buffer, one tree level up, at most max_steps times. A leaf
+# buffer left without load is removed, and the wires of the touched nets are
+# destroyed so that the router routes them again.
+proc lift_clock_gate {gate corner mean window max_steps tag} {
+  set pins [gated_clock_pins $gate]
+  for {set step 0} {$step <= $max_steps} {incr step} {
+    set offset [expr {[mean_pin_arrival $pins $corner] - $mean}]
+    puts [format "%s: %s, %d registers %+.1f ps from the mean" $tag [$gate getName] [llength $pins] $offset]
+    if {$step == $max_steps || $offset <= $window} break
+    set clock_in [$gate findITerm CLK]
+    set net [$clock_in getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $clock_in disconnect
+    $clock_in connect $upper
+    foreach touched [list $net $upper] {
+      if {[$touched getWire] ne "NULL"} {
+        odb::dbWire_destroy [$touched getWire]
+      }
+    }
+    if {[llength [$net getITerms]] == 1} {
+      set leaf [$driver getInst]
+      $driver disconnect
+      [$leaf findITerm A] disconnect
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
+    puts [format "%s: %s moved one tree level up" $tag [$gate getName]]
+  }
+}

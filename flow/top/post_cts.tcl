@@ -44,35 +44,9 @@ report_lanes $top_means
 # slow corner (run top-14), beyond the 37 ps that port registers may lie from
 # it. Each gate whose registers lie more than the window late is moved to the
 # net that feeds its clock buffer, one tree level up, at most twice.
-set output_gates {}
-foreach inst [$block getInsts] {
-  if {[string match {u_collector.g_output_gate*} [$inst getName]]} {
-    lappend output_gates $inst
-  }
-}
-foreach gate $output_gates {
-  set pins [gated_clock_pins $gate]
-  for {set step 1} {$step <= 2} {incr step} {
-    set offset [expr {[mean_pin_arrival $pins slow] - [dict get $top_means slow]}]
-    puts [format "cts: %s, %d registers %+.1f ps from the top mean" [$gate getName] [llength $pins] $offset]
-    if {$offset <= $::env(LANE_CLOCK_WINDOW)} break
-    set clock_in [$gate findITerm CLK]
-    set net [$clock_in getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $clock_in disconnect
-    $clock_in connect $upper
-    if {[llength [$net getITerms]] == 1} {
-      set leaf [$driver getInst]
-      $driver disconnect
-      [$leaf findITerm A] disconnect
-      odb::dbInst_destroy $leaf
-      odb::dbNet_destroy $net
-    }
-    estimate_parasitics -placement
-    puts [format "cts: %s moved one tree level up" [$gate getName]]
-  }
+foreach gate [insts_matching {u_collector.g_output_gate*}] {
+  lift_clock_gate $gate slow [dict get $top_means slow] $::env(LANE_CLOCK_WINDOW) 2 cts
+  estimate_parasitics -placement
 }
 
 # Report the staging macro clock pins
