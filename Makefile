@@ -247,6 +247,14 @@ picture-lane:
 	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/lane.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 
+# Draw the routed top for the documents
+.PHONY: picture-top
+
+picture-top:
+	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_64x256.lef $(LANE_VIEWS)/spf_lane.lef" \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/top.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+
 # Check the shared IR budget and the SLVT share
 check-targets:
 	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top
