@@ -812,3 +812,18 @@ took the reset pin out of the ingress accept (review row R3, top run 14).
 Every later RTL change needs a reason from a sign-off or run report, a review
 finding or a failing test, and names it in its commit message. Coverage of
 lines and branches is collected in CI (``make check``).
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 8790702
+     - An east copy of the swap bus accept and edge rows for ``u_lane1`` and
+       ``u_lane3`` (see Query-set swap)
+     - Sign-off of top run 17: setup -42.3 ps on the swap bus to the far lane
+       pins
