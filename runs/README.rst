@@ -108,6 +108,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-16
+     - sign-off, SIGNOFF PASS (after the top RTL change)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -227,6 +235,22 @@ Later runs, on the RTL with the gated output register:
      - -
      - -
      - -
+   * - top-23
+     - sign-off (timing figures only)
+     - -36.6
+     - -990
+     - +5.4
+     - -
+     - 0 judged
+     - 194,887 die
+   * - top-25
+     - sign-off
+     - -10.6
+     - -43
+     - +6.4
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -238,3 +262,7 @@ Later runs, on the RTL with the gated output register:
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
+
+Flat timing of run top-25 (``make flat-timing``) gives -30.2 ps setup at SS
+in func and bist and -2.5 ps hold at FF; its figures are in
+``top-23-to-25-signoff.rst``.
