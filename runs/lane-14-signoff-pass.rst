@@ -59,3 +59,11 @@ GDS (same layout)::
     SIGNOFF PASS spf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 It ran beside a top layout run and took about 25 minutes.
+
+Run 16: after the top's RTL change
+----------------------------------
+
+The lane's sign-off lists every RTL file of the design, so after commit
+8790702 changed ``spf_swap`` and ``spf_top`` the top's ``levels`` check no
+longer took the lane verdict. The whole lane sign-off ran once more on the
+same layout: SIGNOFF PASS, 28 checks, same figures.
