@@ -119,3 +119,8 @@ the port budgets. The flat hold miss is the ``rst_n`` to ``s_axis_tready``
 feed-through. The scan shift simulation of the routed netlists passes (76 of
 76 chains, longest 895 flops), and the floorplan and scan target check
 passes at the top (11 of 11).
+
+Placed timing of run 25 (``make congestion-top``, ideal clocks, test
+controls at 0): setup -95.9 ps, TNS -672 ps, worst from ``scan_in[28]`` to
+``u_lane1/scan_in[0]``; after the study's global route -57.3 ps. Hold
++9.7 ps. The study's global route overflows by 522 on the adjusted capacity.
