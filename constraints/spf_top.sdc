@@ -49,6 +49,14 @@ if {$sdc_mode eq "shift"} {
   # from the clock, which carry no constant, so the case stands in for the
   # lane's gates.
   set_case_analysis 0 [get_pins {u_lane*/scan_out*}]
+
+  # Leave the lane chain inputs untimed in functional and BIST use
+  # Inside each lane, scan_in reaches only scan inputs that scan_en selects,
+  # and scan_en is 0 here. The lane equivalence proof, with scan_en at 0,
+  # shows the routed lane equal to its RTL, which reads no scan_in, so no lane
+  # register or output depends on scan_in in these modes. The lane timing view
+  # carries the setup arcs at scan_in without the select; shift times them.
+  set_false_path -to [get_pins {u_lane*/scan_in*}]
 } else {
   # Hold test mode high in the flow
   # test_mode is static in every mode and only gates the chain ends, so its
@@ -64,6 +72,15 @@ if {$sdc_mode eq "shift"} {
   # stays at the launch edge.
   set_multicycle_path -setup 13 -to [get_ports scan_out*]
   set_multicycle_path -hold 12 -to [get_ports scan_out*]
+
+  # Give the lane chain inputs the cycles of a shift period
+  # They are read only while scan_en is 1 (see the false path of func and
+  # bist above), where sign-off times them in shift at 10 ns. Timed at 740 ps
+  # here, the scan_in ports on the south edge to the north lanes missed by
+  # about 96 ps at placement (run top-25) and drew strings of buffers. The
+  # hold check stays at the launch edge.
+  set_multicycle_path -setup 13 -to [get_pins {u_lane*/scan_in*}]
+  set_multicycle_path -hold 12 -to [get_pins {u_lane*/scan_in*}]
 }
 
 # Collar select
