@@ -72,7 +72,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # edge of the south lanes. The cells fill about a sixth of the free rows.
 export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/repair_timing.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/post_repair_timing.tcl
 
 # Buffer every port, as sign-off wants a buffer where a port meets logic.
 export DONT_BUFFER_PORTS = 0
@@ -114,6 +116,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO after detailed routing, on extracted wires, see eco.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/eco.tcl
+# Setup slack in ps that the ECO aims for on its own extraction
+export TOP_ECO_SETUP_MARGIN = 10
 
 # Final
 # The lane GDS is merged in, and the staging macros stay empty cells.

@@ -95,9 +95,14 @@ report_slvt_share "eco, before repair"
 set_dont_use $::env(DONT_USE_CELLS)
 protect_port_buffers
 fix_slew_drivers 250
-repair_timing_helper -setup
+# Sign-off extracts the routed wires on its own and read 5 ps less slack than
+# this extraction on the ingress paths of a trial layout (-1.5 ps against
+# +3.8 ps), so the ECO repairs setup to a margin of its own.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
-repair_timing_helper -hold
+# The hold repair keeps the same setup margin, since its buffers on the
+# ingress paths of the trial layout took their setup slack to +3.8 ps here.
+repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 recover_vt $::env(TOP_VT_FLOOR)
 report_slvt_share "eco, after repair"
 

@@ -36,11 +36,23 @@ set_io_pin_constraint -pin_names $south_tuples -region left:$spine_low-$spine_mi
 set_io_pin_constraint -pin_names $north_results -region right:$spine_middle-$spine_high
 set_io_pin_constraint -pin_names $south_results -region right:$spine_low-$spine_middle
 
-# Put the result stream controls at the middle of the east edge, because
-# m_axis_tready enables every output register of the bank, which spans the
-# height of the spine.
+# Put the result stream controls on the east edge just below the staging
+# macro that stands against it. m_axis_tready enables the output clock gates
+# and the queue count, which sit beside that macro's lower corner; at the
+# middle of the edge (run top-25) the port stood behind the macro, 45 um of
+# wire from its first buffer, and the clock gate enables missed by 14 ps.
+set east_macro_low $spine_top
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match u_lane* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[ord::dbu_to_microns [$box xMax]] > $die_width - 10.0} {
+    set east_macro_low [expr {min($east_macro_low, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set control_high [expr {$east_macro_low - 2.0}]
 set result_controls {m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready}
-set_io_pin_constraint -pin_names $result_controls -region right:[expr {$spine_middle - 5.0}]-[expr {$spine_middle + 5.0}]
+set_io_pin_constraint -pin_names $result_controls -region right:[expr {$control_high - 8.0}]-$control_high
+puts [format "pins: result controls at %.1f..%.1f on the east edge" [expr {$control_high - 8.0}] $control_high]
 
 # Keep the ready logic together, because s_axis_tready is computed from
 # the beat at the port (valid, user and opcode bits). rst_n joins the group,

@@ -91,6 +91,18 @@ report_slvt_share "before repair"
 protect_port_buffers
 repair_timing_helper -setup
 report_slvt_share "after setup repair"
+
+# Take out the buffer stacks of the setup repair and size once more
+# Legalised, the buffers that the repair planned over the lanes and macros
+# stand in stacks at their edges (see buffer_stacks.tcl): in a trial layout,
+# four of them cost m_axis_tready about 55 ps into the output clock gates.
+# The second pass sizes and rebuilds logic but adds no buffer.
+detailed_placement
+source [file join [file dirname [info script]] buffer_stacks.tcl]
+collapse_buffer_stacks 3 "after the setup repair"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
+report_slvt_share "after the size-only setup repair"
 set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
 repair_timing_helper -hold
 report_slvt_share "after hold repair"
