@@ -7,17 +7,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps of the spine
-# The rails climb to M7 through M5 straps and a few wide M6 straps. A direct
-# stack from M2 to M7 at every strap would take about a quarter of the M6
-# tracks that the east-west wires need.
+# The rails climb to M7 through M5 straps and wide M6 straps at the M7
+# pitch. A direct stack from M2 to M7 at every strap would take about a
+# quarter of the M6 tracks that the east-west wires need. With the M6 straps
+# at twice the pitch (up to run top-25), the staging memories, whose supply
+# pins lie on M4, reached M7 through few of them: the drop stand-in read
+# 23.8 mV (3.40%) at them, and 13.7 mV (1.96%) at the M7 pitch, which takes
+# about 5% of the M6 tracks.
 set strap_pitch 10.8
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.216 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
   -spacing [expr {$strap_pitch / 4 - 0.216}]
-add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch [expr {2 * $strap_pitch}] -offset 5.4 \
-  -spacing [expr {$strap_pitch - 0.288}]
+add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch $strap_pitch -offset 5.4 \
+  -spacing [expr {$strap_pitch / 2 - 0.288}]
 
 # Straps and mesh over the whole die
 # M7 straps also run over the lanes, where they pick up the lane M6 pins.
