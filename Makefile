@@ -185,6 +185,7 @@ signoff:
 	$(SIGNOFF) run signoff/spf_top.toml --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) check-targets || failed=1; \
+	$(MAKE) drop-check || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) scan-shift || failed=1; \
@@ -258,6 +259,24 @@ picture-top:
 # Check the shared IR budget and the SLVT share
 check-targets:
 	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top
+
+# Stand-in for the top's drop with each lane's current taken over its pins
+# Sign-off takes each lane's current at the middle of its M6 pin shapes; this
+# solves the top's grid with the router's own analysis (see the README).
+DROP_LIMIT_PCT ?= 2.2
+DROP_WORK = $(SIGNOFF_RUNS)/drop
+
+.PHONY: drop-check
+
+drop-check:
+	@mkdir -p $(DROP_WORK)
+	@powers=$$(python3 scripts/drop_powers.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top) || exit 1; \
+	env $$powers DROP_RC=$(PLATFORM_DIR)/setRC.tcl DROP_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  DROP_LEFS="$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram7_64x256.lef" \
+	  DROP_LANE_LEF=$(LANE_VIEWS)/spf_lane.lef DROP_DEF=$(TOP_RESULTS)/6_final.def DROP_WORK=$(DROP_WORK) \
+	  DROP_LIMIT_PCT=$(DROP_LIMIT_PCT) DROP_VOLTS=0.7 \
+	  $(PNR) scripts/lane_pin_drop.tcl > $(DROP_WORK)/drop.log 2>&1; status=$$?; \
+	grep '^lane_pin_drop: ' $(DROP_WORK)/drop.log | grep -v ' ohm$$'; exit $$status
 
 # Everything that exists
 all: $(ALL_TARGETS)
