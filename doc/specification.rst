@@ -523,8 +523,36 @@ Flat timing with extracted parasitics runs over the top and all four lane
 placements in all modes and corners, and must hold. The macro read path, from
 the clock through ``rd_out`` into the read register, is estimated at about
 310 ps of the 740 ps period from the typical view. Each timing exception
-has a written reason in the SDC, and only the case analysis of the mode table
-in `Clocking`_ is planned.
+has a written reason in the SDC. Beside the case analysis of the mode table in
+`Clocking`_, the top constraints hold these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Paths
+     - Modes
+     - Exception and its ground
+   * - Lane ``scan_out`` pins
+     - ``func``, ``bist``
+     - Case analysis 0. Each lane gates its chain ends with ``test_mode``;
+       the lane equivalence proof, with ``test_mode`` and ``scan_en`` at 0,
+       shows them equal to the RTL's constant 0.
+   * - To the lane ``scan_in`` pins
+     - ``func``, ``bist``
+     - False path. Inside the lane ``scan_in`` reaches only scan inputs that
+       ``scan_en`` selects; the lane equivalence proof with ``scan_en`` at 0
+       shows the routed lane equal to its RTL, which reads no ``scan_in``.
+       ``shift`` times these paths.
+   * - Collar select of ``u_bist_seq``
+     - ``bist``
+     - Case analysis at BIST, as in the mode table.
+
+The layout flow has a fourth constraint set of its own, the mission clock with
+``scan_en`` free and ``test_mode`` at 1, so that shift paths get hold repair.
+In it the paths to the ``scan_out`` ports and to the lane ``scan_in`` pins get
+the 13 cycles of a shift period (hold at the launch edge), since they change
+only in ``shift``; sign-off does not read that set.
 
 The ``rst_n`` to ``s_axis_tready`` path is timed by the two port budgets and
 needs no exception. With 296 ps of input delay and 300 ps of output delay it
@@ -534,24 +562,18 @@ placed beside ``s_axis_tready``.
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-**Open.** The figures in the table below come from the first top placement,
-which has not been run.
-
 Each functional lane port is registered inside the lane at its edge. The top
 register at the other end of the crossing is clocked at the same mean arrival
 as the lane edge register, because the top tree is balanced to the lane
-insertion delay. With T = 740 ps and u = 22 ps, the budgets of a lane port p
-are::
+insertion delay. With T = 740 ps and u = 22 ps, a lane port p must meet::
 
-    input_delay(p)  = t_cq + d_top(p)
-    output_delay(p) = d_top(p) + t_setup
-    input_delay(p)  + d_lane(p) + t_setup <= T - u
-    output_delay(p) + d_lane(p) + t_cq    <= T - u
+    d_top(p) + d_lane(p) + t_cq + t_setup <= T - u
 
-Here d_top(p) is the top's buffered wire delay between its register and the
-lane pin, from the top placement with the 5% derate, and d_lane(p) is the
-lane's delay between the pin and its edge register. The hold budgets follow
-from the same terms at FF with 8 ps of uncertainty.
+where d_top(p) is the top's buffered wire between its register and the lane
+pin, and d_lane(p) the lane's path between the pin and its edge register.
+The lane constraints split the period at a fixed share rather than by port:
+the top keeps 65% of the period for its register and the wire to the lane pin,
+and the lane keeps the rest.
 
 .. list-table::
    :header-rows: 1
@@ -559,32 +581,37 @@ from the same terms at FF with 8 ps of uncertainty.
 
    * - Lane ports
      - Top register
-     - Input or output delay, max (ps)
-     - Min (ps)
+     - Input or output delay, max
+     - Min
    * - ``tuple_valid``, ``tuple_code``
      - ``u_ingress`` port register
-     - not yet derived
-     - not yet derived
+     - 65% of T (481 ps)
+     - 0
    * - ``cfg_*``
      - ``u_swap`` bus register
-     - not yet derived
-     - not yet derived
+     - 65% of T (481 ps)
+     - 0
    * - ``match_valid``, ``match_vector``
      - ``u_collector`` output register
-     - not yet derived
-     - not yet derived
-   * - ``bist_*``
+     - 65% of T (481 ps)
+     - 0
+   * - ``bist_mode``, ``bist_start``, ``bist_done``, ``bist_fail``
      - ``u_bist_seq``
-     - not yet derived
-     - not yet derived
+     - 65% of T (481 ps)
+     - 0
    * - ``rst_n``
      - reset stage of the lane
-     - not yet derived
-     - not yet derived
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - top ports, ``shift`` only
-     - 40% of 10 ns
+     - 65% of T (481 ps)
      - 0
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - top ports
+     - 50% of the mode's period (5 ns in ``shift``)
+     - 0
+
+The lane is signed off alone against these budgets, and the top against the
+lane's timing views, which carry the lane's own part of each path; flat
+timing of the top with all four lanes checks the split (see the README for
+its figures).
 
 Floorplan
 ---------
