@@ -56,7 +56,9 @@ if {$sdc_mode eq "shift"} {
   # shows the routed lane equal to its RTL, which reads no scan_in, so no lane
   # register or output depends on scan_in in these modes. The lane timing view
   # carries the setup arcs at scan_in without the select; shift times them.
-  set_false_path -to [get_pins {u_lane*/scan_in*}]
+  # Given as a through point, the same line also reaches the lane's scan
+  # flops when the lanes are read flat (make flat-timing).
+  set_false_path -through [get_pins {u_lane*/scan_in*}]
 } else {
   # Hold test mode high in the flow
   # test_mode is static in every mode and only gates the chain ends, so its
