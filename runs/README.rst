@@ -251,6 +251,46 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-26
+     - placed / sign-off slack (trial)
+     - placed func -63.1; sign-off -14.3
+     - placed func -562
+     - +4.5
+     - -
+     - -
+     - -
+   * - top-27
+     - placed / sign-off slack (trial)
+     - placed func +12.1, GR +13.8; sign-off -1.5, then +5.1 (27d)
+     - placed func 0
+     - +2.9
+     - -
+     - 0 (router)
+     - -
+   * - top-28
+     - placed / sign-off slack (trial)
+     - placed func +20.4, GR -26.7; sign-off +6.7
+     - placed func 0, GR -45
+     - +6.6
+     - 251 (study)
+     - 0 (router)
+     - -
+   * - top-29
+     - sign-off
+     - +6.7
+     - 0
+     - +6.6
+     - -
+     - 0 judged
+     - 194,887 die
+   * - top-30
+     - sign-off
+     - +6.7
+     - 0
+     - +6.6
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -265,4 +305,7 @@ to fail on, are in ``checks-01-seen-to-fail.rst``.
 
 Flat timing of run top-25 (``make flat-timing``) gives -30.2 ps setup at SS
 in func and bist and -2.5 ps hold at FF; its figures are in
-``top-23-to-25-signoff.rst``.
+``top-23-to-25-signoff.rst``. On the layout of runs top-29 and top-30 it
+gives -32.8 ps setup at SS in func and bist (after the constraint change of
+run top-30; -112.5 ps before it) and +1.7 ps hold at FF, see
+``top-26-to-30.rst``.

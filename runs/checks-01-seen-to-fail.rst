@@ -67,3 +67,19 @@ On the routed netlists of runs lane-10 and top-14 (``make scan-shift``) all
 76 chains shifted as mapped::
 
     check_scan: 76 of 76 chains shift as mapped, longest 814 flops, 0 failures
+
+Drop stand-in
+-------------
+
+``make drop-check`` (``scripts/lane_pin_drop.tcl`` with the powers that
+``scripts/drop_powers.py`` reads from both levels' sign-off reports) was run on
+the final DEF of run top-25, whose M6 straps stand at twice the M7 pitch. It
+exited 1::
+
+    lane_pin_drop: VDD worst drop 20.70 mV, 2.96%
+    lane_pin_drop: VSS worst drop 23.80 mV, 3.40%
+    lane_pin_drop: FAIL worst drop 3.40%, limit 2.2%
+
+On the layout of run top-29 the same command passed (1.96%).
+``scripts/drop_powers.py`` with a sign-off folder that has no report exited 1
+with ``drop_powers: FAIL [Errno 2] No such file or directory``.
