@@ -197,8 +197,14 @@ Physical interface
    * - North
      - none
 
-The supply pins lie in three rows on M9, at y = 70, 185 and 300 um, with VDD
-and VSS alternating every 31 um. Your bump grid must feed each of them, or
-feed M9 on a finer grid. The static IR drop inside the block is limited to
-3% of the supply (0.8% in each lane and 2.2% in the top), counted from these
-pins. The measured drop is not yet available.
+The supply pins are on M9 under a bump array of 40 um pitch: VDD bumps at x
+and y = 20 + 40k um, VSS bumps at 40 + 40k um, each a 16 um square pad. Each
+pin is the piece of a 1.6 um M9 strap of its net under a pad. Your bump
+array must land on these positions, or feed M9 at least as densely. The
+static IR drop inside the block is limited to 3% of the supply (0.8% in
+each lane and 2.2% in the top), counted from these pins. The lane measures
+0.20%. At the top, the router's own drop analysis with each lane's current
+spread over its supply pins measures 1.96% on VSS and 1.51% on VDD; the
+sign-off analysis, which takes each lane's current at one point of each of
+its pin shapes, reads 4.97% and stays an open item (see the project's list
+of open items).

@@ -786,20 +786,25 @@ Layers and power
      - M1 to M7
    * - Power
      - rails on M1, straps on M5 and M6, pins on M6
-     - straps on M7, mesh on M8 and M9, pins on M9
+     - straps on M5 to M7, mesh on M8 and M9, pins on M9 under the bumps
 
 The static IR drop limit of 3% is shared between the levels, because their
 drops add. At most 0.8% is allowed inside a lane, fed at its M6 pins, and at
 most 2.2% in the top, fed at bump positions on M9.
 
-The bump positions lie in three rows, over the middle of the north lanes
-(y = 300 um), of the spine (y = 185 um) and of the south lanes (y = 70 um).
-Along each row VDD and VSS alternate every 31 um, aligned with the lanes, so
-each net is fed at a pitch of about 62 um, a quarter of the lane width. Each
-lane is then fed from directly above at four points of each net, and the top
-mesh does not carry the current of one lane across another. No lane supply pin is more
-than about 31 um in x and 65 um in y from a feed point of its net. The top IR
-run (not yet run) confirms the 2.2%.
+The top is fed from a bump array on M9. Each net has a bump every 40 um in
+both directions, VDD at x and y = 20 + 40k um and VSS at 40 + 40k um, so
+that the nearest bumps of opposite nets are 28 um apart. A bump is a 16 um
+square pad, and the block's supply pins are the pieces of its M9 straps
+(1.6 um wide, 10.8 um pitch) that lie under a pad of their net. Every lane
+is then fed from directly above, and the top mesh does not carry the current
+of one lane across another.
+
+The M6 straps of the top stand at the M7 pitch (10.8 um), because the
+staging memories' M4 supply pins reach M7 only through them: at twice that
+pitch the drop at those memories was 3.40%, at the M7 pitch 1.96%. The drop
+figures of each run, and the way the sign-off analysis reads the lanes'
+current, are in the run records and in the list of open items.
 
 Macro power counts 4 mW for each ``fakeram_256x128`` and 2.5 mW for each other
 macro. The figures rest on the typical-only macro model and are estimates.
