@@ -192,15 +192,25 @@ signoff:
 	test $$failed -eq 0
 
 # Time the top flat over all four lane placements
+# The static timer of the sign-off runs reads each mode and corner in a session of its own, all six side by side.
+# The router's own timer left out the reconvergence credit on port paths counted from a register's clock pin, so it is not used here.
+FLAT_STA ?= sta -no_splash -exit
+
 flat-timing:
 	@mkdir -p $(SIGNOFF_RUNS)/flat
-	@failed=0; \
-	for mode in $(FLAT_MODES); do \
+	@for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    FLAT_TOP=$(SIGNOFF_RUNS)/spf_top FLAT_LANE=$(SIGNOFF_RUNS)/spf_lane FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_SDC=$(TOP_SDC) FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
-	      $(PNR) scripts/flat_timing.tcl > $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log 2>&1 || failed=1; \
-	    grep '^flat_timing: ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log | tail -n 2 || failed=1; \
+	      $(FLAT_STA) scripts/flat_timing.tcl > $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    grep '^flat_timing: ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log | tail -n 2; \
+	    grep -q '^flat_timing: pass ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log || failed=1; \
 	  done; \
 	done; \
 	test $$failed -eq 0
