@@ -208,24 +208,35 @@ mask.
    * - Field
      - Lane port
      - Bits
+     - Layout
    * - Row address
      - ``cfg_row``
      - 8
+     -
    * - Matrix row, 6 x (64 + 128)
      - ``cfg_accept``, ``cfg_edge``
      - 1,152
+     - accept bit of column c, query q at 64c+q; lower edge bit at 128c+q, upper edge bit at 128c+64+q
    * - Query
      - ``cfg_query``
      - 6
+     -
    * - Bounds, 6 x (12 + 12)
      - ``cfg_bound``
      - 144
+     - column c: lower bound at 24c+11 to 24c, upper bound at 24c+23 to 24c+12
    * - Valid bits
      - ``cfg_row_valid``, ``cfg_bound_valid``
      - 2
+     -
    * - Total
      -
      - 1,312
+     -
+
+The lane's ``tuple_code`` holds the code of column c at bits 20c+19 to 20c,
+as a tuple slot does, and ``match_vector`` holds the match bit of query q at
+bit q, before the active query mask.
 
 The swap bus register in the top drives the bus at edge t, the lane bus input
 register takes it at t+1, and the lane writes the row and loads the bounds at

@@ -48,6 +48,14 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
 
+# Lane-level bench
+# It drives the lane's ports in ways that the top never does: bounds loaded
+# in any order and while tuples stream, and one edge of reset as BIST drains.
+[[extra_bench]]
+top = "spf_lane_tb"
+files = ["tb/spf_lane_tb.sv"]
+plusargs = ["+test=bound_order", "+test=bound_timing", "+test=bist_reset"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
