@@ -47,7 +47,7 @@ ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
 
-.PHONY: all ci synth-lane synth-top sim xcheck early early-lane early-top check layout-check-lane layout-check-top FORCE
+.PHONY: all ci synth-lane synth-top sim sim-lane xcheck early early-lane early-top check layout-check-lane layout-check-top FORCE
 
 FORCE:
 
@@ -77,29 +77,47 @@ $(TOP_SYNTH_STAMP): FORCE views-lane
 
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP) ;
 
-# Build the two-state bench
-# The bench runs from the project root, each run with the clock period appended last, as sign-off runs it. The simulator's closing lines start with a dash and are not the bench's.
-BENCH_SOURCES = $(shell sed -e '/^+/d' -e 's|$${FLOW_HOME}|$(FLOW_HOME)|' $(BENCH_FILE_LIST))
+# Build the two-state benches
+# Each bench runs from the project root, each run with the clock period appended last, as sign-off runs it. The simulator's closing lines start with a dash and are not the bench's.
+bench_sources = $(shell sed -e '/^+/d' -e 's|$${FLOW_HOME}|$(FLOW_HOME)|' $(1))
 BENCH_PLUSARGS = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/spf_top.json"))["bench"]["plusargs"]))' | tr ' ' '~')
 SIM_STAMP := $(SIM_BUILD)/bench.sha256
 SIM_COMMAND = $(call sim2_build,spf_tb,$(BENCH_FILE_LIST),$(SIM_BUILD)/obj)
 
-$(SIM_STAMP): FORCE
-	$(call run_stage,build,$(BENCH_FILE_LIST) $(BENCH_SOURCES),$(SIM_COMMAND))
+# The lane-level bench is an extra bench of the lane's sign-off configuration, which gives its runs.
+LANE_BENCH_FILE_LIST := tb/spf_lane_bench.f
+LANE_BENCH_PLUSARGS = $(shell python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/spf_lane.toml", "rb"))["extra_bench"][0]["plusargs"]))' | tr ' ' '~')
+SIM_LANE_BUILD := $(SIM_BUILD)/lane
+SIM_LANE_STAMP := $(SIM_LANE_BUILD)/bench.sha256
+SIM_LANE_COMMAND = $(call sim2_build,spf_lane_tb,$(LANE_BENCH_FILE_LIST),$(SIM_LANE_BUILD)/obj)
 
-sim: $(SIM_STAMP)
-	@set -f; failed=0; \
-	for run in $(BENCH_PLUSARGS); do \
+# Run a bench once for each plusargs entry (program, entries, log folder)
+define bench_runs
+@set -f; failed=0; \
+	for run in $(2); do \
 	  args="$${run//\~/ }"; \
 	  name=$$(echo "$${args//+/}" | tr ' ' ','); \
-	  $(SIM_BUILD)/obj/spf_tb $$args +period_ns=0.740 > $(SIM_BUILD)/$$name.log 2>&1; \
-	  if [ "$$(grep -v '^- ' $(SIM_BUILD)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/$$name.log; then \
+	  $(1) $$args +period_ns=0.740 > $(3)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(3)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(3)/$$name.log; then \
 	    echo "sim: $$name passed"; \
 	  else \
-	    echo "sim: $$name FAILED, see $(SIM_BUILD)/$$name.log"; failed=$$((failed + 1)); \
+	    echo "sim: $$name FAILED, see $(3)/$$name.log"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	test $$failed -eq 0
+endef
+
+$(SIM_STAMP): FORCE
+	$(call run_stage,build,$(BENCH_FILE_LIST) $(call bench_sources,$(BENCH_FILE_LIST)),$(SIM_COMMAND))
+
+sim: $(SIM_STAMP)
+	$(call bench_runs,$(SIM_BUILD)/obj/spf_tb,$(BENCH_PLUSARGS),$(SIM_BUILD))
+
+$(SIM_LANE_STAMP): FORCE
+	$(call run_stage,build,$(LANE_BENCH_FILE_LIST) $(call bench_sources,$(LANE_BENCH_FILE_LIST)),$(SIM_LANE_COMMAND))
+
+sim-lane: $(SIM_LANE_STAMP)
+	$(call bench_runs,$(SIM_LANE_BUILD)/obj/spf_lane_tb,$(LANE_BENCH_PLUSARGS),$(SIM_LANE_BUILD))
 
 # Run the four-state bench
 # No control output may be unknown from the first edge after reset.
