@@ -116,6 +116,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-17
+     - sign-off, SIGNOFF PASS (rebuilt from an empty build folder)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -291,11 +299,27 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-31
+     - sign-off (rebuilt from an empty build folder)
+     - +6.7
+     - 0
+     - +6.6
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
      - -2,386 SS
      - -6.9 FF
+     - -
+     - -
+     - -
+   * - flat-02
+     - flat timing, static timer of the sign-off runs, layout of top-31
+     - -4.8 SS
+     - -10.0 SS
+     - +6.6 FF
      - -
      - -
      - -
@@ -307,5 +331,8 @@ Flat timing of run top-25 (``make flat-timing``) gives -30.2 ps setup at SS
 in func and bist and -2.5 ps hold at FF; its figures are in
 ``top-23-to-25-signoff.rst``. On the layout of runs top-29 and top-30 it
 gives -32.8 ps setup at SS in func and bist (after the constraint change of
-run top-30; -112.5 ps before it) and +1.7 ps hold at FF, see
-``top-26-to-30.rst``.
+run top-30; -112.5 ps before it) and +1.7 ps hold at FF in the router's
+own timer, see ``top-26-to-30.rst``. That timer gives no reconvergence
+credit on port paths counted from a register's clock pin; in the static
+timer of the sign-off runs the same layout (run top-31) gives -4.8 ps setup
+and +6.6 ps hold, see ``flat-02-static-timer.rst``.
