@@ -124,6 +124,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-18
+     - sign-off, SIGNOFF PASS (lane-level bench added)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -301,6 +309,14 @@ Later runs, on the RTL with the gated output register:
      - 194,887 die
    * - top-31
      - sign-off (rebuilt from an empty build folder)
+     - +6.7
+     - 0
+     - +6.6
+     - -
+     - 0 judged
+     - 194,887 die
+   * - top-32
+     - sign-off (after run lane-18)
      - +6.7
      - 0
      - +6.6

@@ -74,3 +74,20 @@ Weaknesses
 * The one-edge reset points follow the measured BIST length, so they move
   with the controller; the run fails if the length leaves 2,560 to 2,567
   edges.
+
+Run lane-18: whole lane sign-off with the lane bench
+----------------------------------------------------
+
+With the bench listed in ``signoff/spf_lane.toml``, the lane's whole
+sign-off ran again on the unchanged layout::
+
+    PASS  mutants      2 of 2 items passed, 873 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS spf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant check now catches 30 of 30 and 20 of 20 (three others proved
+equivalent, one set aside by rule). As the notes say, a release counts only
+the top-level bench, which catches 93.3% and 95%; both are above their bars.
+Coverage stays at 100% of lines and branches by the top-level bench alone.
+``make sim-lane`` builds the bench and runs its three runs.

@@ -105,3 +105,15 @@ bench-01); with it the lane's mutant check catches 30 of 30 and 20 of 20. Top su
 counter past 2^24, which no run within the bench's 40 seconds reaches, and
 109 changes no output for any input that the top can apply, by the
 reasoning above (no proof was run).
+
+Run top-32: the top's whole sign-off after run lane-18
+------------------------------------------------------
+
+After the lane's configuration gained its lane-level bench (run lane-18),
+the top's whole sign-off ran again on the same layout, so that its
+``levels`` check reads the lane's current verdict::
+
+    SIGNOFF OPEN spf_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup (+6.7 ps), hold (+6.6 ps) and the drop (4.83% and 4.97%) are those of
+run top-31.
