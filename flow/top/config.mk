@@ -118,6 +118,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/eco.tcl
 # Setup slack in ps that the ECO aims for on its own extraction
 export TOP_ECO_SETUP_MARGIN = 10
+# Input budget in ps that the ECO takes off, see eco.tcl
+export TOP_ECO_INPUT_MARGIN = 25
 
 # Final
 # The lane GDS is merged in, and the staging macros stay empty cells.

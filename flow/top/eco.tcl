@@ -90,6 +90,27 @@ foreach gate [insts_matching {u_swap.u_bus_gate*}] {
   lift_clock_gate $gate slow $slow_mean $::env(LANE_CLOCK_WINDOW) 2 eco
 }
 
+# Tighten the input budgets for the repair
+# Flat timing with the lanes counts the port budgets from the mean over every
+# register, and the lane register nearest that mean is clocked 11.5 ps after
+# the top's own (flat timing of run top-31, where three input paths missed by
+# up to 4.8 ps). This timer also read those paths about 10 ps better than
+# sign-off did, so the repair meets the inputs with 25 ps more. Outputs gain
+# in flat timing and stay as they are.
+set input_margin $::env(TOP_ECO_INPUT_MARGIN)
+set_input_delay {*}$outside -max [expr {$tuple_budget + $input_margin}] $tuple_inputs
+set_input_delay {*}$outside -max [expr {$result_budget + $input_margin}] [get_ports m_axis_tready]
+set_input_delay {*}$outside -max [expr {$port_budget + $input_margin}] [get_ports rst_n]
+
+# Keep the reset feed-through out of the setup repair
+# This timer gives no reconvergence credit where both port delays count from
+# one register's clock pin, so it reads rst_n to s_axis_tready about 60 ps
+# short, and the repair stops on that endpoint. Sign-off's timer gives the
+# credit and reads +26.9 ps (run top-31). The path is one gate between two
+# port buffers, and sign-off and flat timing still time it.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports s_axis_tready]
+report_eco "inputs tightened by $input_margin ps"
+
 # Repair setup, hold, then swap spare SLVT cells back, as after the tree
 report_slvt_share "eco, before repair"
 set_dont_use $::env(DONT_USE_CELLS)
@@ -105,6 +126,43 @@ set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
 repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 recover_vt $::env(TOP_VT_FLOOR)
 report_slvt_share "eco, after repair"
+
+# Size up the weak buffers on the ready paths to the output clock gates
+# m_axis_tready reaches the enables of the output clock gates through a chain
+# of buffers that the flow holds as port buffers, one of them a BUFx2 that
+# the repair may not touch, and flat timing
+# reads the path to g_output_gate[4] 3.4 ps short with the inputs tightened,
+# where this timer sees no miss. Each buffer of drive 2 or 3 on these paths
+# becomes a BUFx6f, and its wires are routed again.
+set strong [lindex [get_lib_cells */BUFx6f_ASAP7_75t_SL] 0]
+set sized {}
+set ready_paths [find_timing_paths -from [get_ports m_axis_tready] \
+  -to [get_pins -hierarchical u_collector.g_output_gate*u_cell/ENA] -group_path_count 8 -endpoint_path_count 1]
+foreach path $ready_paths {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || [get_full_name $cell] in $sized} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx[23]_} $master]} continue
+    set kept [[$block findInst [get_full_name $cell]] isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch $cell
+    }
+    replace_cell $cell $strong
+    if {$kept} {
+      set_dont_touch $cell
+    }
+    lappend sized [get_full_name $cell]
+    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [get_full_name $cell] ($master) on a ready path resized to BUFx6f_ASAP7_75t_SL"
+  }
+}
+puts "eco: [llength $sized] buffers on the ready paths resized"
 
 # Legalize and route the changes
 set before {}
