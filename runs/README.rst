@@ -323,6 +323,14 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-33
+     - sign-off (ECO meets the inputs for flat timing)
+     - +21.3
+     - 0
+     - +6.6
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -335,6 +343,14 @@ Later runs, on the RTL with the gated output register:
      - flat timing, static timer of the sign-off runs, layout of top-31
      - -4.8 SS
      - -10.0 SS
+     - +6.6 FF
+     - -
+     - -
+     - -
+   * - flat-03
+     - flat timing, static timer of the sign-off runs, layout of top-33
+     - +18.4 SS
+     - 0
      - +6.6 FF
      - -
      - -
@@ -352,3 +368,5 @@ own timer, see ``top-26-to-30.rst``. That timer gives no reconvergence
 credit on port paths counted from a register's clock pin; in the static
 timer of the sign-off runs the same layout (run top-31) gives -4.8 ps setup
 and +6.6 ps hold, see ``flat-02-static-timer.rst``.
+On the layout of run top-33 flat timing passes in every mode and corner
+(+18.4 ps setup at SS, +6.6 ps hold at FF), see ``top-33-eco-inputs.rst``.

@@ -92,5 +92,6 @@ margin itself. In the ECO the router's timer still saw the feed-through at
 endpoint (one cell resized) without reaching the three input paths, which
 its own extraction and mean arrival put within the margin.
 
-The flat miss of the signed-off layout stays open in ``signoff/pending``
-(flat-timing) at -4.8 ps.
+The miss was closed in run top-33 by the ECO, with the causes above in
+hand (record ``top-33-eco-inputs.rst``): flat timing there passes at
++18.4 ps.
