@@ -310,3 +310,15 @@ drop-check:
 all: $(ALL_TARGETS)
 
 ci: $(CI_TARGETS)
+
+# Hand-off views for chip integration
+# Each part builds its own folders under build/handoff after the sign-off runs.
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_PARTS :=
+-include scripts/handoff/views.mk
+-include scripts/handoff/maps.mk
+-include scripts/handoff/bist.mk
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_PARTS)

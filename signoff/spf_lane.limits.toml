@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.022]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 29620

@@ -67,3 +67,7 @@ max = 350
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 16000
+
+[[goal]]
+figure = "die_area_um2"
+max = 194900
