@@ -831,6 +831,15 @@ range to come nearest the planned 70,000 cells a lane and 30,000 in the top.
 At 32 the lane macros become 256 x 32 and 256 x 64, and the output keeps its
 256-bit width with the upper half of each slot at 0.
 
+The first synthesis (run synth-01) corrects the planned size. The lane
+logic between the flops is far smaller than the estimate assumed, so a lane
+holds about 28,000 synthesized cells and the top about 31,000, about 143,000
+for the block, and placement, scan, the clock trees and hold repair add about
+40% to that. The sign-off limits on synthesized cells (140,000 a lane and
+60,000 in the top) are ceilings, not estimates. They stand at twice the first
+estimate of each level, because synthesis settings alone move a count by
+about half, and no requirement rests on them.
+
 .. list-table::
    :header-rows: 1
 
@@ -838,11 +847,11 @@ At 32 the lane macros become 256 x 32 and 256 x 64, and the output keeps its
      - Planned
      - Synthesized
    * - Cells a lane
-     - 70,000
+     - 70,000 first, 28,000 after run synth-01 (ceiling 140,000)
      - 27,915 at ``QUERIES`` = 64, its maximum (run synth-01)
    * - Cells in the top
-     - 30,000
-     - 30,457 (synthesis of runs top-15 to top-17)
+     - 30,000 first, 31,000 after run synth-01 (ceiling 60,000)
+     - 32,777 (synthesis of run top-31)
    * - Lane utilization
      - 66%
      - 65.96% at the floorplan (run lane-04)
