@@ -18,6 +18,10 @@ LANE_NETLIST := $(LANE_SYNTH)/spf_lane.v
 TOP_NETLIST := $(TOP_SYNTH)/spf_top.v
 SIM_BUILD := $(CURDIR)/build/sim
 SIGNOFF ?= signoff
+# Cores of each sign-off run: CI runs up to three side by side, a whole sign-off runs alone
+SIGNOFF_JOBS ?= 4
+SIGNOFF_WHOLE_JOBS ?= 12
+SIGNOFF_CI := $(CURDIR)/build/signoff-ci
 
 # Read the source lists from the design descriptions
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
@@ -42,7 +46,7 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top
+CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
@@ -130,28 +134,34 @@ xcheck:
 early: early-lane early-top
 
 early-lane: place-lane
-	$(SIGNOFF) run signoff/spf_lane.toml --early $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED_DEF) --out $(SIGNOFF_CI)/lane-early
 
 early-top: place-top
-	$(SIGNOFF) run signoff/spf_top.toml --early $(TOP_PLACED_DEF)
+	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out $(SIGNOFF_CI)/top-early
 
 # Check the lock, the design description, the bench, coverage and mutants
 # The lane is tested where it stands in the top's bench, so its mutants are drawn from the lane's modules.
-SIGNOFF_CI := $(CURDIR)/build/signoff-ci
+# The two runs are independent of each other and of the layout, so CI runs them beside it.
+.PHONY: check-top-function check-lane-function
 
-check:
-	$(SIGNOFF) run signoff/spf_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top-function
-	$(SIGNOFF) run signoff/spf_lane.toml --only mutants --out $(SIGNOFF_CI)/lane-function
+check: check-top-function check-lane-function
+
+check-top-function:
+	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top-function
+
+check-lane-function:
+	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_CI)/lane-function
 
 # Judge the routed layouts
-# Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack fail here unless signoff/pending lists them.
-LAYOUT_CHECKS := placement,macros,grid,routing,slack
+# Illegal macros, unconnected supplies, unrouted nets, router violations, negative slack, unconstrained endpoints and
+# constraints that match nothing fail here unless signoff/pending lists them.
+LAYOUT_CHECKS := placement,macros,grid,routing,slack,constrained,sdc
 
 layout-check-lane: final-lane
-	$(SIGNOFF) run signoff/spf_lane.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
+	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
 
 layout-check-top: final-top
-	$(SIGNOFF) run signoff/spf_top.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/top-layout
+	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/top-layout
 
 # Layout of each level
 -include flow/lane/lane.mk
@@ -199,8 +209,8 @@ FLAT_CORNERS := SS FF
 signoff:
 	@failed=0; \
 	$(MAKE) final-lane views-lane final-top || failed=1; \
-	$(SIGNOFF) run signoff/spf_lane.toml --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
-	$(SIGNOFF) run signoff/spf_top.toml --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
+	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
+	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) check-targets || failed=1; \
 	$(MAKE) drop-check || failed=1; \
@@ -309,7 +319,12 @@ drop-check:
 # Everything that exists
 all: $(ALL_TARGETS)
 
-ci: $(CI_TARGETS)
+# Run the function checks beside the layout of both levels
+# Up to four jobs of four threads each run at once, and their output is kept whole line by line.
+CI_JOBS ?= 4
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=line $(CI_TARGETS)
 
 # Hand-off views for chip integration
 # Each part builds its own folders under build/handoff after the sign-off runs.

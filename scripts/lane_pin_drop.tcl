@@ -121,7 +121,10 @@ foreach {net_name supply} [list VDD $volts VSS 0.0] {
     if {[$other getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
   }
   set file [file join $::env(DROP_WORK) $net_name.voltage.csv]
-  set code [catch {with_output_to_variable report { analyze_power_grid -net $net_name -voltage_file $file }} message]
+  set currents [file join $::env(DROP_WORK) $net_name.current.csv]
+  set code [catch {with_output_to_variable report {
+    analyze_power_grid -net $net_name -voltage_file $file -enable_em -em_outfile $currents
+  }} message]
   puts $report
   if {$code} {
     fail "analysis of $net_name stopped: $message"
