@@ -14,23 +14,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins lie on M4, reached M7 through few of them: the drop stand-in read
 # 23.8 mV (3.40%) at them, and 13.7 mV (1.96%) at the M7 pitch, which takes
 # about 5% of the M6 tracks.
+# The M5 straps are 0.408 um wide, the next width that the rules allow above
+# 0.216 um: the staging memories draw their current through them from their
+# M4 pins, and M5 held 3.6 mV of the 13.7 mV there.
 set strap_pitch 10.8
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.216 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
-  -spacing [expr {$strap_pitch / 4 - 0.216}]
+add_pdn_stripe -grid top_grid -layer M5 -width 0.408 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
+  -spacing [expr {$strap_pitch / 4 - 0.408}]
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch $strap_pitch -offset 5.4 \
   -spacing [expr {$strap_pitch / 2 - 0.288}]
 
 # Straps and mesh over the whole die
 # M7 straps also run over the lanes, where they pick up the lane M6 pins.
+# M8 and M9 carry no signal, so their straps stand at half the M7 pitch. M8
+# may be at most 2 um wide, and a pitch of 5.4 um halves the resistance of
+# both layers, which the drop stand-in put at 4 and 1.6 mV of the 13.7 mV at
+# the staging memories.
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch $strap_pitch -offset 2.7 \
   -spacing [expr {$strap_pitch / 2 - 0.544}]
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -pitch $strap_pitch -offset 2.7 \
-  -spacing [expr {$strap_pitch / 2 - 1.6}]
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.7 \
-  -spacing [expr {$strap_pitch / 2 - 1.6}]
+set mesh_pitch [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -pitch $mesh_pitch -offset 1.35 \
+  -spacing [expr {$mesh_pitch / 2 - 1.6}]
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 1.35 \
+  -spacing [expr {$mesh_pitch / 2 - 1.6}]
 
 # Space the V6 and V8 cuts as the rule deck wants, wider than pdngen's default
 add_pdn_connect -grid top_grid -layers {M1 M2}

@@ -30,7 +30,7 @@ TOP_KEYS_place = PLACE_DENSITY GPL_% PRE_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEME
   PRE_REPAIR_TIMING_POST_PLACE_TCL POST_REPAIR_TIMING_POST_PLACE_TCL DONT_BUFFER_PORTS TOP_PORT_BUFFER SCAN_STITCH_TCL SCAN_CHAINS SCAN_MAX_LENGTH SCAN_MAP_FILE
 TOP_KEYS_cts = TOP_CLOCK_LAYER LANE_INSERTION_% LANE_CLOCK_% CTS_% PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TOP_VT_FLOOR
-TOP_KEYS_route = POST_DETAIL_ROUTE_TCL TOP_ECO_SETUP_MARGIN TOP_ECO_INPUT_MARGIN MIN_CLK_ROUTING_LAYER %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_% DRT_% FILL_CELLS
+TOP_KEYS_route = POST_DETAIL_ROUTE_TCL TOP_ECO_% MIN_CLK_ROUTING_LAYER %_GLOBAL_ROUTE_% GLOBAL_ROUTE_% SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_% DRT_% FILL_CELLS
 TOP_KEYS_final = USE_FILL %_FINAL_REPORT_TCL GDS_% ADDITIONAL_GDS
 top_empty :=
 top_space := $(top_empty) $(top_empty)
@@ -85,10 +85,10 @@ top-check-floorplan: top-inputs
 	$(call top_check,grid,flow/top/pdn.tcl flow/top/bumps.tcl,true,2_4_floorplan_pdn)
 
 top-check-place: top-check-floorplan
-	$(call top_check,place,flow/top/regions.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/post_detail_place.tcl flow/top/buffer_stacks.tcl flow/top/repair_timing.tcl flow/top/post_repair_timing.tcl flow/scan/stitch_chains.tcl,$(call top_settings,$(TOP_KEYS_place)); cat $(LANE_VIEWS)/spf_lane_SS.lib $(LANE_VIEWS)/spf_lane_FF.lib | sha256sum,3_1_place_gp_skip_io)
+	$(call top_check,place,flow/top/regions.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/post_detail_place.tcl flow/top/buffer_stacks.tcl flow/top/repair_timing.tcl flow/top/post_repair_timing.tcl flow/top/clock_util.tcl flow/scan/stitch_chains.tcl,$(call top_settings,$(TOP_KEYS_place)); cat $(LANE_VIEWS)/spf_lane_SS.lib $(LANE_VIEWS)/spf_lane_FF.lib | sha256sum,3_1_place_gp_skip_io)
 
 top-check-cts: top-check-place
-	$(call top_check,cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/recover_vt.tcl $(TOP_SDC),$(call top_settings,$(TOP_KEYS_cts)),4_1_cts)
+	$(call top_check,cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_util.tcl flow/top/buffer_stacks.tcl flow/top/recover_vt.tcl $(TOP_SDC),$(call top_settings,$(TOP_KEYS_cts)),4_1_cts)
 
 top-check-route: top-check-cts
 	$(call top_check,route,flow/top/eco.tcl flow/top/clock_util.tcl flow/top/recover_vt.tcl,$(call top_settings,$(TOP_KEYS_route)),5_1_grt)
