@@ -22,7 +22,8 @@ PNR = $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM ?= asap7
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The stock flow's own targets race when make runs jobs in parallel, so each call runs one at a time.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 ORFS_ARGS = PLATFORM=$(PLATFORM) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1
 
 # Keep the flow from redoing synthesis
