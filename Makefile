@@ -166,6 +166,7 @@ layout-check-top: final-top
 # Layout of each level
 -include flow/lane/lane.mk
 -include flow/top/top.mk
+-include tb/collector.mk
 
 # Lay out the top on the lane's abstract and timing views
 floorplan-top: views-lane
