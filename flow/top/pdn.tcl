@@ -14,15 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins lie on M4, reached M7 through few of them: the drop stand-in read
 # 23.8 mV (3.40%) at them, and 13.7 mV (1.96%) at the M7 pitch, which takes
 # about 5% of the M6 tracks.
-# The M5 straps are 0.408 um wide, the next width that the rules allow above
-# 0.216 um: the staging memories draw their current through them from their
-# M4 pins, and M5 held 3.6 mV of the 13.7 mV there.
+# The M5 straps stay 0.216 um wide. At 0.408 um (run top-36) the via from
+# the staging memories' M4 pins took the name VIA45_1_2_58_58, which the
+# lane's own grid uses for another via, and the merged GDS drew the lane's
+# vias with the top's enclosures.
 set strap_pitch 10.8
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.408 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
-  -spacing [expr {$strap_pitch / 4 - 0.408}]
+add_pdn_stripe -grid top_grid -layer M5 -width 0.216 -pitch [expr {$strap_pitch / 2}] -offset 1.35 \
+  -spacing [expr {$strap_pitch / 4 - 0.216}]
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch $strap_pitch -offset 5.4 \
   -spacing [expr {$strap_pitch / 2 - 0.288}]
 
