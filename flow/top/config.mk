@@ -120,14 +120,6 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/eco.tcl
 export TOP_ECO_SETUP_MARGIN = 10
 # Input budget in ps that the ECO takes off, see eco.tcl
 export TOP_ECO_INPUT_MARGIN = 25
-# Latest port register arrival in ps after the mean that moves an output gate
-# up the tree: the specification's 30 ps, less 5 ps for sign-off's own extraction
-export TOP_ECO_PORT_WINDOW = 25
-# Hold slack in ps that the ECO aims for on its own extraction
-export TOP_ECO_HOLD_MARGIN = 10
-# Setup slack in ps below which the ECO sizes up weak buffers on a path:
-# the sign-off setup slack of run top-33, which later layouts keep
-export TOP_ECO_SIZING_SLACK = 22
 
 # Final
 # The lane GDS is merged in, and the staging macros stay empty cells.

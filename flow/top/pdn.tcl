@@ -14,10 +14,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins lie on M4, reached M7 through few of them: the drop stand-in read
 # 23.8 mV (3.40%) at them, and 13.7 mV (1.96%) at the M7 pitch, which takes
 # about 5% of the M6 tracks.
-# The M5 straps stay 0.216 um wide. At 0.408 um (run top-36) the via from
-# the staging memories' M4 pins took the name VIA45_1_2_58_58, which the
-# lane's own grid uses for another via, and the merged GDS drew the lane's
-# vias with the top's enclosures.
 set strap_pitch 10.8
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
@@ -29,17 +25,12 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch $strap_pitch -offset
 
 # Straps and mesh over the whole die
 # M7 straps also run over the lanes, where they pick up the lane M6 pins.
-# M8 and M9 carry no signal, so their straps stand at half the M7 pitch. M8
-# may be at most 2 um wide, and a pitch of 5.4 um halves the resistance of
-# both layers, which the drop stand-in put at 4 and 1.6 mV of the 13.7 mV at
-# the staging memories.
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch $strap_pitch -offset 2.7 \
   -spacing [expr {$strap_pitch / 2 - 0.544}]
-set mesh_pitch [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -pitch $mesh_pitch -offset 1.35 \
-  -spacing [expr {$mesh_pitch / 2 - 1.6}]
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 1.35 \
-  -spacing [expr {$mesh_pitch / 2 - 1.6}]
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -pitch $strap_pitch -offset 2.7 \
+  -spacing [expr {$strap_pitch / 2 - 1.6}]
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.7 \
+  -spacing [expr {$strap_pitch / 2 - 1.6}]
 
 # Space the V6 and V8 cuts as the rule deck wants, wider than pdngen's default
 add_pdn_connect -grid top_grid -layers {M1 M2}
