@@ -356,6 +356,12 @@ Later runs, on the RTL with the gated output register:
      - -
      - -
 
+Runs top-34 to top-37 were trials of a denser grid and of the port
+registers within 30 ps, and none was kept, see
+``top-34-to-37-grid-and-port-skew-trials.rst``. The top's sign-off drop
+figure is accounted for in ``ir-01-lane-current-model.rst``, and the
+collector bench for mutant 91 in ``mutants-01-collector-bench.rst``.
+
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
 
