@@ -28,7 +28,10 @@ set_timing_derate -early 0.90 -cell_delay $staging_macros
 set_timing_derate -late 1.10 -cell_delay $staging_macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views and their port checks read these constraints with sdc_drivers at 0, so that each arc starts at the bare clk pin.
+if {![info exists sdc_drivers] || $sdc_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports m_axis_t*]
 
