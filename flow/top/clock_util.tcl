@@ -53,6 +53,11 @@ proc mean_pin_arrival {pins corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+proc latest_pin_arrival {pins corner} {
+  set times [lmap pin $pins { clock_pin_arrival [get_pins $pin] $corner }]
+  return [tcl::mathfunc::max {*}$times]
+}
+
 proc report_slvt_share {when} {
   set total 0
   set slvt 0
@@ -109,22 +114,35 @@ proc insts_matching {pattern} {
 }
 
 # Move a clock gate up the tree while its registers lie late
-# While the mean arrival of the registers behind the gate lies more than the
-# window after the given mean, the gate's clock pin moves to the net that
-# feeds its clock buffer, one tree level up, at most max_steps times. A leaf
-# buffer left without load is removed, and the wires of the touched nets are
-# destroyed so that the router routes them again.
-proc lift_clock_gate {gate corner mean window max_steps tag} {
+# While the mean arrival of the registers behind the gate (or the latest, with
+# measure set to latest) lies more than the window after the given mean, the
+# gate's clock pin moves to the net that feeds its clock buffer, one tree
+# level up, at most max_steps times. A leaf buffer left without load is
+# removed, and the wires of the touched nets are destroyed so that the router
+# routes them again. With an enable margin given, a gate stays where the move
+# would take its enable's setup slack below that margin, as the clock at the
+# gate comes earlier by the delay of the buffer that it leaves.
+proc lift_clock_gate {gate corner mean window max_steps tag {measure mean} {enable_margin ""}} {
   set pins [gated_clock_pins $gate]
   for {set step 0} {$step <= $max_steps} {incr step} {
-    set offset [expr {[mean_pin_arrival $pins $corner] - $mean}]
-    puts [format "%s: %s, %d registers %+.1f ps from the mean" $tag [$gate getName] [llength $pins] $offset]
+    set offset [expr {[${measure}_pin_arrival $pins $corner] - $mean}]
+    puts [format "%s: %s, %d registers, %s %+.1f ps from the mean" $tag [$gate getName] [llength $pins] $measure $offset]
     if {$step == $max_steps || $offset <= $window} break
     set clock_in [$gate findITerm CLK]
     set net [$clock_in getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set upper [[[$driver getInst] findITerm A] getNet]
+    if {$enable_margin ne ""} {
+      set earlier [expr {[clock_pin_arrival [get_pins [$gate getName]/CLK] $corner] \
+        - [clock_pin_arrival [get_pins [[$driver getInst] getName]/A] $corner]}]
+      set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+      if {$enable_slack - $earlier < $enable_margin} {
+        puts [format "%s: %s stays, its enable slack %.1f ps would fall by %.1f ps" $tag [$gate getName] \
+          $enable_slack $earlier]
+        break
+      }
+    }
     $clock_in disconnect
     $clock_in connect $upper
     foreach touched [list $net $upper] {

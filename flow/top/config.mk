@@ -120,6 +120,18 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/eco.tcl
 export TOP_ECO_SETUP_MARGIN = 10
 # Input budget in ps that the ECO takes off, see eco.tcl
 export TOP_ECO_INPUT_MARGIN = 25
+# Latest port register arrival in ps after the mean that moves an output gate
+# up the tree: the specification's 30 ps, less 5 ps for sign-off's own extraction
+export TOP_ECO_PORT_WINDOW = 25
+# Setup slack in ps that an output gate's enable must keep after the gate moves
+# up. This timer read 8.1 ps for g_output_gate[0]'s enable after its move in
+# run top-40, where sign-off read more than 24 ps after the same move (run top-38).
+export TOP_ECO_ENABLE_MARGIN = 5
+# Hold slack in ps that the ECO aims for on its own extraction
+export TOP_ECO_HOLD_MARGIN = 10
+# Setup slack in ps below which the ECO sizes up weak buffers on a path:
+# the sign-off setup slack of run top-33, which later layouts keep
+export TOP_ECO_SIZING_SLACK = 22
 
 # Final
 # The lane GDS is merged in, and the staging macros stay empty cells.

@@ -90,6 +90,21 @@ foreach gate [insts_matching {u_swap.u_bus_gate*}] {
   lift_clock_gate $gate slow $slow_mean $::env(LANE_CLOCK_WINDOW) 2 eco
 }
 
+# Clock an output gate earlier where its latest register lies late
+# The port registers must lie within 30 ps of the mean arrival at every
+# corner. Extracted, run top-33 clocked the 64 registers behind
+# g_output_gate[0] from 17.8 to 36.6 ps after the mean at SS (30.5 ps at TT),
+# because that subtree is 14.5 ps slower than its neighbour's, from the same
+# tree net. Lifting every output gate had cost the lane to collector paths 30
+# to 50 ps (run top-18), so only a gate whose latest register lies more than
+# the window after the mean moves, one level. A gate also stays where the move
+# would leave its enable short: m_axis_tready reaches the enables of these
+# gates, and in run top-38 the move of g_output_gate[4] took that path to
+# -4.0 ps at sign-off and put its registers 28.2 ps early.
+foreach gate [insts_matching {u_collector.g_output_gate*}] {
+  lift_clock_gate $gate slow $slow_mean $::env(TOP_ECO_PORT_WINDOW) 1 eco latest $::env(TOP_ECO_ENABLE_MARGIN)
+}
+
 # Tighten the input budgets for the repair
 # Flat timing with the lanes counts the port budgets from the mean over every
 # register, and the lane register nearest that mean is clocked 11.5 ps after
@@ -102,13 +117,15 @@ set_input_delay {*}$outside -max [expr {$tuple_budget + $input_margin}] $tuple_i
 set_input_delay {*}$outside -max [expr {$result_budget + $input_margin}] [get_ports m_axis_tready]
 set_input_delay {*}$outside -max [expr {$port_budget + $input_margin}] [get_ports rst_n]
 
-# Keep the reset feed-through out of the setup repair
+# Keep the reset feed-through out of the repairs
 # This timer gives no reconvergence credit where both port delays count from
 # one register's clock pin, so it reads rst_n to s_axis_tready about 60 ps
 # short, and the repair stops on that endpoint. Sign-off's timer gives the
 # credit and reads +26.9 ps (run top-31). The path is one gate between two
-# port buffers, and sign-off and flat timing still time it.
-set_false_path -setup -from [get_ports rst_n] -to [get_ports s_axis_tready]
+# port buffers, and sign-off and flat timing still time it. Its hold is left
+# out too: in run top-34 the hold repair, working to its margin on the same
+# misread, put a 31 ps buffer on it and left setup +1.0 ps at sign-off.
+set_false_path -from [get_ports rst_n] -to [get_ports s_axis_tready]
 report_eco "inputs tightened by $input_margin ps"
 
 # Repair setup, hold, then swap spare SLVT cells back, as after the tree
@@ -123,7 +140,10 @@ repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
 # The hold repair keeps the same setup margin, since its buffers on the
 # ingress paths of the trial layout took their setup slack to +3.8 ps here.
-repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
+# It repairs hold to a margin of its own: in run top-34 its +0.13 ps became
+# -1.8 ps at sign-off on two scan paths once the changed nets were routed.
+repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
+  -repair_tns 100
 recover_vt $::env(TOP_VT_FLOOR)
 report_slvt_share "eco, after repair"
 
@@ -163,6 +183,44 @@ foreach path $ready_paths {
   }
 }
 puts "eco: [llength $sized] buffers on the ready paths resized"
+
+# Size up the weak buffers on the paths short of the sizing slack
+# The setup repair here stops when its own weighing of area against slack
+# finds a step not worth it, and in run top-34 it changed nothing. A path
+# from the swap bus to u_lane1 then missed by 8.8 ps at sign-off through a
+# chain of nine BUFx2 and BUFx3. Each buffer of drive 2 or 3 on a path below
+# the sizing slack, other than the hold buffers, becomes a BUFx6f of its own
+# threshold.
+set missing [find_timing_paths -path_delay max -slack_max $::env(TOP_ECO_SIZING_SLACK) -group_path_count 500 \
+  -endpoint_path_count 1]
+set resized 0
+foreach path $missing {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || [get_full_name $cell] in $sized} continue
+    if {[string match hold* [get_full_name $cell]]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx[23]_ASAP7_75t_(.+)$} $master -> flavor]} continue
+    set kept [[$block findInst [get_full_name $cell]] isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch $cell
+    }
+    replace_cell $cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavor] 0]
+    if {$kept} {
+      set_dont_touch $cell
+    }
+    lappend sized [get_full_name $cell]
+    incr resized
+    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "eco: [llength $missing] paths below $::env(TOP_ECO_SIZING_SLACK) ps, $resized buffers on them resized"
+report_eco "after sizing the short paths"
 
 # Legalize and route the changes
 set before {}
