@@ -5,6 +5,7 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth/spf_top.v
 TOP_SDC ?= $(CURDIR)/constraints/spf_top.sdc
 LANE_VIEWS ?= $(CURDIR)/build/lane/views
 LANE_GDS ?= $(CURDIR)/build/lane/flow/results/asap7/spf_lane/base/6_final.gds
+LANE_DEF ?= $(CURDIR)/build/lane/flow/results/asap7/spf_lane/base/6_final.def
 TOP_WORK = $(TOP_BUILD)/flow
 TOP_RESULTS = $(TOP_WORK)/results/asap7/spf_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/spf_top/base
@@ -122,9 +123,11 @@ route-top: grt-top
 	$(call top_def,5_route)
 
 # Write the final database, netlist, parasitics and GDS
-# The GDS is merged by the flow's KLayout script, with the lane GDS in it.
+# The GDS is merged by the flow's KLayout script, with the lane GDS in it. The merge keeps one cell
+# of each name, so a top via named as a lane via but drawn otherwise would redraw the lane.
 final-top: route-top top-check-final
 	$(TOP_FLOW) finish
+	python3 scripts/check_via_names.py --top $(TOP_RESULTS)/6_final.def --block $(LANE_DEF)
 
 # Time the placed top and route it globally
 congestion-top: place-top
