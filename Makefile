@@ -288,12 +288,14 @@ picture-lane:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 
 # Draw the routed top for the documents
+# Each lane is drawn from its own routed layout rather than from its abstract.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 .PHONY: picture-top
 
 picture-top:
-	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_64x256.lef $(LANE_VIEWS)/spf_lane.lef" \
-	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/top.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(TOP_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+	  --lane-lef $(LANE_VIEWS)/spf_lane.lef --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --out $(CURDIR)/doc/images/top.png
 
 # Check the shared IR budget and the SLVT share
 check-targets:
