@@ -7,6 +7,10 @@ from collections import defaultdict
 
 KINDS = ("setup", "hold", "clock_to_output_max", "clock_to_output_min", "combinational_max", "combinational_min")
 
+# Sign of a difference (view less routed) that asks more of the chip than the routed top needs
+PESSIMISTIC = {"setup": 1, "hold": 1, "clock_to_output_max": 1, "clock_to_output_min": -1,
+               "combinational_max": 1, "combinational_min": -1}
+
 
 def read_figures(path):
     """Return {(port, kind): ps} from a port timing file, or raise ValueError."""
@@ -55,6 +59,7 @@ def main():
     worst = {}
     counts = defaultdict(int)
     failures = []
+    pessimistic = []
     for key in sorted(set(routed) | set(view)):
         port, kind = key
         if key not in view:
@@ -70,8 +75,12 @@ def main():
         if group not in worst or abs(difference) > abs(worst[group][0]):
             worst[group] = (difference, port, allowed)
         if abs(difference) > allowed:
-            failures.append(f"{port} {kind}: view {view[key]:.2f} ps, routed {routed[key]:.2f} ps, "
-                            f"difference {difference:+.2f} ps against {allowed:.2f} ps")
+            text = (f"{port} {kind}: view {view[key]:.2f} ps, routed {routed[key]:.2f} ps, "
+                    f"difference {difference:+.2f} ps against {allowed:.2f} ps")
+            if difference * PESSIMISTIC[kind] > 0:
+                pessimistic.append(text)
+            else:
+                failures.append(text)
 
     # Print each port group's worst difference
     for group in sorted(worst):
@@ -80,12 +89,17 @@ def main():
               f"worst {difference:+.3f} ps at {port} (allowed {allowed:.2f} ps)")
 
     # List every port that does not agree
+    # A view that asks more than the routed top needs is safe to use and is handed over with the port listed.
+    for text in pessimistic:
+        print(f"views_compare: {args.corner} disagrees, view pessimistic: {text}")
     for failure in failures:
-        print(f"views_compare: {args.corner} disagrees: {failure}")
+        print(f"views_compare: {args.corner} disagrees, view optimistic: {failure}")
     if failures:
-        print(f"views_compare: FAIL {args.corner}, {len(failures)} figures disagree")
+        print(f"views_compare: FAIL {args.corner}, {len(failures)} figures optimistic, {len(pessimistic)} pessimistic")
         return 1
-    print(f"views_compare: pass {args.corner}, {len(routed)} figures of {len({port for port, _ in routed})} ports agree")
+    ports = len({port for port, _ in routed})
+    print(f"views_compare: pass {args.corner}, {len(routed) - len(pessimistic)} figures of {ports} ports agree, "
+          f"{len(pessimistic)} pessimistic")
     return 0
 
 

@@ -25,6 +25,9 @@ NOTES = {
         "",
         "Before a view was copied here, the static timer compared it port by port with the routed top",
         "under the same constraints and parasitics. The figures and the comparison are in ``check``.",
+        "A view is handed over only where every figure agrees within 1% or 0.5 ps, or differs on the",
+        "side that asks more of your logic than the routed top needs. ``check/compare_CORNER.txt`` lists",
+        "each port of the second kind.",
     ],
 }
 
