@@ -21,15 +21,15 @@ spf_top,bench_cycles,9513
 spf_top,bench_latency_cycles,6
 spf_top,bench_swap_stall_cycles,260
 spf_top,bench_tuples_per_cycle,4
-spf_top,cell_area_um2,9486.87
+spf_top,cell_area_um2,9715.44
 spf_top,core_area_um2,66004.2
 spf_top,die_area_um2,194887
 spf_top,excepted_endpoints,128
 spf_top,exceptions,7
-spf_top,hold_slack_ns,0.006557
+spf_top,hold_slack_ns,0.008146
 spf_top,period_ns,0.74
-spf_top,power_mw,522.122
-spf_top,setup_slack_ns,0.021317
+spf_top,power_mw,522.247
+spf_top,setup_slack_ns,0.021319
 spf_top,synth_cells,32777
 spf_top,timed_endpoints,87270
-spf_top,wire_length_um,1.37578e+06
+spf_top,wire_length_um,1.37754e+06
