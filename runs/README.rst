@@ -132,6 +132,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-19
+     - sign-off, SIGNOFF PASS (release 1.0, clean build)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -331,6 +339,30 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-38
+     - sign-off slack and clocks (every late output gate moved)
+     - -4.0
+     - -4.0
+     - +9.1
+     - -
+     - -
+     - 194,887 die
+   * - top-41
+     - sign-off slack and clocks (output gate kept where its enable would fall short)
+     - +21.3
+     - 0
+     - +8.1
+     - 314
+     - -
+     - 194,887 die
+   * - top-42
+     - sign-off, SIGNOFF OPEN on the drop only (release 1.0, clean build)
+     - +21.3
+     - 0
+     - +8.1
+     - 314
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -355,12 +387,26 @@ Later runs, on the RTL with the gated output register:
      - -
      - -
      - -
+   * - flat-04
+     - flat timing, static timer of the sign-off runs, layout of top-42
+     - +19.4 SS
+     - 0
+     - +8.1 FF
+     - -
+     - -
+     - -
 
 Runs top-34 to top-37 were trials of a denser grid and of the port
 registers within 30 ps, and none was kept, see
 ``top-34-to-37-grid-and-port-skew-trials.rst``. The top's sign-off drop
 figure is accounted for in ``ir-01-lane-current-model.rst``, and the
 collector bench for mutant 91 in ``mutants-01-collector-bench.rst``.
+
+Runs top-38 to top-41 put the port registers within 30 ps
+(``top-38-to-41-port-registers.rst``; runs 39 and 40 were trials and were
+not signed off). Runs lane-19 and top-42 are the clean build of release 1.0
+(``release-1.0-clean-build.rst``), and its views are recorded in
+``handoff-01-release-views.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
@@ -375,4 +421,6 @@ credit on port paths counted from a register's clock pin; in the static
 timer of the sign-off runs the same layout (run top-31) gives -4.8 ps setup
 and +6.6 ps hold, see ``flat-02-static-timer.rst``.
 On the layout of run top-33 flat timing passes in every mode and corner
-(+18.4 ps setup at SS, +6.6 ps hold at FF), see ``top-33-eco-inputs.rst``.
+(+18.4 ps setup at SS, +6.6 ps hold at FF), see ``top-33-eco-inputs.rst``,
+and on that of run top-42 (+19.4 ps and +8.1 ps), see
+``release-1.0-clean-build.rst``.

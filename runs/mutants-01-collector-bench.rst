@@ -1,5 +1,5 @@
 Mutants run 01: a collector bench for the lost carry, and the second take of the BIST fail flags
-===============================================================================================
+================================================================================================
 
 The mutant check of run top-33 leaves two control mutants of the top alive:
 
@@ -134,6 +134,19 @@ synthesized, memories as boxes, 16 edges of reset, ``scan_en`` and
     no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold
     with unset_registers: chosen_after_reset
 
+The top-level comparison was run twice more with a budget of 3,600 s, with
+the registers that no reset sets allowed any value chosen after the reset,
+as the checker's own hint proposed, and ``scan_en`` and ``test_mode`` at 0.
+The first took the mutant synthesized with its registers free, the second
+exactly the netlist of the earlier run (registers kept as written, each
+storing its true value). Both ended undecided, after 40.5 and 41 minutes,
+when the search for a relation between the registers used up its share of
+the budget (at 2,432 and 2,468 s), with about 122,000 compare points left
+open and no difference found. About 50,000 data registers have no reset, and
+equality here needs an invariant (the controllers of lanes 0 and 1 idle
+after their group) rather than a pairing of registers, which such a search
+may not find at this size.
+
 Mutant 109 therefore stays believed equivalent and not proved.
 
 Not run
@@ -144,5 +157,6 @@ Not run
 * The end of a BIST run is driven 40 edges after the command, with
   ``bist_cycles`` held still, so the figure's capture edge is not checked
   here.
-* The top-level proof was not repeated with ``unset_registers:
-  chosen_after_reset`` or a longer budget.
+* A proof of ``spf_bist_seq`` alone under the assumption that the fail
+  flags of lanes 0 and 1 hold still after their group was not written; it
+  would rest on that assumption rather than prove the top.

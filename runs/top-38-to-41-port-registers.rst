@@ -1,5 +1,5 @@
 Top runs 38 to 41: the port registers within 30 ps, and the staging via
-======================================================================
+=======================================================================
 
 Run top-33 left the port registers up to 36.5 ps from their mean clock
 arrival at SS and 30.5 ps at TT, against the specification's 30 ps at every
