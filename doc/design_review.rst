@@ -4,8 +4,8 @@ Pauraque-SPF design review
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
-changed architecture. Rows C1 to C8 are faults found while the layout was
-closed for sign-off. All faults were fixed except R9. The last column says
+changed architecture. Rows C1 to C11 are faults found while the layout was
+closed for sign-off. All faults were fixed except R9, C1, C2 and C11. The last column says
 which covering runs have passed and which are still to be made.
 
 .. list-table::
@@ -36,7 +36,7 @@ which covering runs have passed and which are still to be made.
      - ``bist_mode`` was held constant by case analysis in both ``func`` and ``bist``, yet a register switches it at full speed, so its path to the 1,272 collar selects of a lane was timed in no mode and a first BIST write could be lost.
      - medium
      - ``func`` times the collar select and both collar inputs. Only ``bist`` holds the select at BIST.
-     - sign-off timing, func and bist modes, passing at the lane (run lane-08) and not yet run at the top; bench run bist, which starts BIST in the cycle after a swap, passing
+     - sign-off timing, func and bist modes, passing at the lane (run lane-08 and later) and at the top (runs top-17 and later); bench run bist, which starts BIST in the cycle after a swap, passing
    * - R5
      - A ``scan_en`` registered at the lane edge becomes a scan flip-flop fed by its scan enable. The lane chains start a cycle late and the first 0 shifted through it drops scan enable for the lane.
      - medium
@@ -51,7 +51,7 @@ which covering runs have passed and which are still to be made.
      - The bounds macro at the middle of the spine blocked M1 to M4 on the cut that about 1,830 wires cross, leaving 91% of the usable M4 and M6 tracks in demand, and it stood on the clock channel.
      - medium
      - The bounds macro stands under column 3 of the west lanes, and the middle of the spine is free of macros.
-     - top global route with no overflow and its spine congestion map, not yet met: run top-14 routed with no router violation, but its global route ended 2,626 tracks over the adjusted capacity, densest between the collector and the pin edge of ``u_lane3`` (map in ``runs/images/top-14-spine-congestion.png``)
+     - top global route with no overflow and its spine congestion map, not fully met: run top-14 ended 2,626 tracks over the adjusted capacity (map in ``runs/images/top-14-spine-congestion.png``), and run top-41 ends 314 tracks over on 301 gcell edges, none of the die above 100% of what detailed routing can fill; detailed routing leaves no violation in either
    * - R8
      - Counted from handshake to handshake, the first pipeline had seven register stages and used up the latency limit of 7, so no queue or retiming stage could be added.
      - medium
@@ -61,7 +61,7 @@ which covering runs have passed and which are still to be made.
      - The ``m_axis`` and ``s_axis_tready`` port registers, balanced with the lane registers, were estimated 20 to 50 ps short of their output budgets.
      - none
      - No change. Port budgets count from the mean clock arrival at the port registers, which must lie within 30 ps of it, so insertion delay is not charged to them.
-     - sign-off timing and clocks checks, top, not yet run
+     - sign-off timing and clocks checks of the top, passing from run top-17 on; the port registers lie within 26.9 ps of their mean at SS in run top-41
    * - S1
      - Readback beats entered the output queue without taking credits. A long counter readback could fill the queue, and match beats of later tuples, which the lanes cannot hold back, could be lost.
      - high
@@ -85,18 +85,18 @@ which covering runs have passed and which are still to be made.
    * - C2
      - The drop stand-in read 1.96% against 2.2% at the staging memories, a tenth of the top's budget to spare.
      - medium
-     - Not fixed yet. M8 and M9 straps at half the M7 pitch and M5 straps 0.408 um wide gave 1.19%, but the wider M5 took a via name that the lane uses (see C8), and the layout went back to the grid of run top-33.
-     - ``make drop-check``, runs top-34 to top-37
+     - Not fixed yet. M8 and M9 straps at half the M7 pitch and M5 straps 0.408 um wide gave 1.19%, but the wider M5 took a via name that the lane uses (see C8). With that name avoided (run top-39) the new grid moved the placement, and the ECO's timer read about -24 ps of setup after its repairs, so the grid of run top-33 stays.
+     - ``make drop-check``, runs top-34 to top-39
    * - C3
      - The output registers behind one collector gate lay 36.5 ps after the mean clock arrival at SS and 30.5 ps at TT, over the 30 ps of the specification.
      - medium
-     - Not fixed yet. Moving an output gate one tree level up in the ECO where its latest register lies more than 25 ps late gave 24.9 ps at every corner (runs top-34 and top-35), and was taken back with the grid.
-     - sign-off clocks check, runs top-34 to top-37
+     - The ECO moves an output gate one tree level up where its latest register lies more than 25 ps late, unless its enable would keep less than 5 ps (see C9): 26.9 ps at SS, 20.0 at TT and 18.7 at FF.
+     - sign-off clocks check, run top-41
    * - C4
      - The ECO's setup repair changed nothing on the routed top (it weighs area against slack and stopped), and a swap bus path to ``u_lane1`` missed by 8.8 ps.
      - medium
-     - Not fixed yet. Sizing weak buffers on every path under 22 ps of setup slack in the ECO met setup in run top-36, and was taken back with the grid.
-     - sign-off slack, runs top-34 to top-37
+     - The ECO sizes each BUFx2 and BUFx3 on a path under 22 ps of setup slack to a BUFx6f of its own threshold. Setup is +21.3 ps at SS.
+     - sign-off slack, runs top-36 and top-41
    * - C5
      - The tree and placement stages of the top were not redone when ``clock_util.tcl`` or ``buffer_stacks.tcl`` changed, since their stage checks left these files out.
      - low
@@ -115,5 +115,20 @@ which covering runs have passed and which are still to be made.
    * - C8
      - With the top's M5 straps 0.408 um wide, the via from the staging memories' M4 pins took the name ``VIA45_1_2_58_58``, which the lane's grid gives another via, and the merged GDS drew the lane with the top's via (sign-off LVS, ``gds/cells``).
      - high
-     - The M5 straps stay 0.216 um wide. A wider strap needs via names that cannot meet the lane's.
-     - sign-off LVS, run top-36
+     - The M5 straps stay 0.216 um wide, and the top's final stage fails on any via name that the lane defines otherwise (``scripts/check_via_names.py``). With the staging vias kept to one column of cuts, run top-39 had 0.408 um straps and no shared name.
+     - sign-off LVS, run top-36; via name check, runs top-39 and top-41
+   * - C9
+     - Moving ``g_output_gate[4]`` up the tree clocked it 38.6 ps earlier, which took its enable path from ``m_axis_tready`` to -4.0 ps at sign-off and put its registers 28.2 ps early.
+     - medium
+     - The ECO leaves a gate in place where its enable's slack, less the delay of the buffer that the gate would leave, falls below 5 ps.
+     - sign-off slack and clocks, runs top-38 and top-41
+   * - C10
+     - The top's timing views at SS and FF ask 5.3 and 2.5 ps more hold at ``m_axis_tready`` than the routed top needs, over the 1% or 0.5 ps allowed, because the router's timer gives one AO221 arc 5 ps less than the static timer. The same views written in the static timer differed from the routed top by 13 to 52 ps in every port group (run top-38).
+     - low
+     - Views that differ only on the side that asks more of the chip are handed over with the port listed; an optimistic difference fails the hand-off.
+     - hand-off view comparison
+   * - C11
+     - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) is timed in no sign-off mode, and the scan shift simulation holds both at 1, so capture is neither timed nor simulated.
+     - medium
+     - Not fixed. Listed in the integration notes as a limitation.
+     - none
