@@ -1,210 +1,734 @@
-Pauraque-SPF integration notes
+Pauraque-SPF integration guide
 ==============================
 
-Pauraque-SPF is a hardened predicate filter for ASAP7 at 1.35 GHz. It takes
-four tuples a cycle on a 512-bit AXI4-Stream input and returns one 256-bit
-match beat for every tuple beat. Configuration, BIST and readback travel as
-command beats on the input stream. You integrate it as one hard macro,
-``spf_top``, which contains four hardened ``spf_lane`` instances. The port
-behaviour is specified in *Pauraque-SPF interface* and the construction in
-*Pauraque-SPF specification*.
+Pauraque-SPF is a predicate filter for ASAP7. It compares four tuples a
+cycle against up to 64 range queries at 1.35 GHz (period 0.740 ns), takes
+tuple and command beats on a 512-bit AXI4-Stream input and returns one
+256-bit match beat for every tuple beat. You receive it as one hard block,
+``spf_top``, which holds four hardened ``spf_lane`` instances, 61 memories
+with BIST collars and 76 scan chains. The port behaviour is given in
+*Pauraque-SPF interface* and the construction in *Pauraque-SPF
+specification*. Each figure in this guide names the run that measured it,
+and *Runs* lists every run with its record.
 
-What you receive
-----------------
+Views
+-----
 
-The Makefile of the repository builds the views below from a clean checkout.
-Views that come from layout exist only after the first full pass from RTL to
-GDS at both levels, which has not been made yet.
+The project writes the views with ``make handoff`` after its sign-off runs.
+The target has three parts, and each can also be run alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 26 74
 
-   * - View
-     - Levels
-     - Available
-   * - GDS
-     - lane, top
-     - after the first full pass
-   * - LEF abstract
-     - lane, top
-     - after the first full pass
-   * - Liberty at SS, TT and FF
-     - lane, top
-     - after the first full pass. Figures are estimates, because the macros have a typical view only
-   * - Synthesized and routed netlists
-     - lane, top
-     - synthesized after the first synthesis, routed after the first full pass
-   * - SPEF
-     - lane, top
-     - after the first full pass
-   * - SDC for ``func``, ``bist`` and ``shift``
-     - lane, top
-     - with the constraints, checked by the first full pass
-   * - BIST map
-     - top
-     - now, in *Pauraque-SPF interface*, Memory numbering
-   * - Scan map (length, first and last flip-flop and inversion of each chain)
-     - lane, top
-     - after scan stitching in the first full pass
-   * - Timing reports, every mode and corner, flat over the top and the four lanes
-     - top
-     - after the first full pass
-   * - IR drop reports
-     - lane, top
-     - after the first full pass
+   * - Target
+     - What it writes
+   * - ``make handoff-views``
+     - GDS, LEF, Liberty, routed netlist, SPEF and port budgets of both
+       levels, and a README in each folder
+   * - ``make handoff-maps``
+     - Stand-alone SDC of each level and mode, the scan map traced from the
+       routed netlists, and summaries of timing and static drop
+   * - ``make handoff-bist``
+     - The BIST map checked against the RTL and both routed netlists, BIST
+       on the routed netlists clean and with a fault in each memory, and
+       the BIST timing of each power group
+
+The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
+and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
+holds the four lanes, so you need the lane folder only when you time or
+check the block flat. The figures that this guide takes from the hand-off
+come from the views of the layouts of runs lane-19 and top-42, the clean
+build of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File, in the folder of each level
+     - Contents
+   * - ``NAME.gds``
+     - Layout. The top's GDS has the lane layout merged in, and the hand-off
+       checks that it holds four copies of the lane cell
+   * - ``NAME.lef``
+     - Abstract with pins, outline and blockages
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - Timing views at the three corners
+   * - ``NAME.v``
+     - Routed netlist
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - Parasitics of the level's sign-off run. ASAP7 has one set of
+       extraction rules, so the three files hold the same parasitics
+   * - ``NAME_budgets.rst``, ``budgets/``
+     - Port budgets as the constraints give them, in a table and as SDC for
+       the ``func`` and ``shift`` modes. The top's table adds the mean clock
+       arrival at each corner
+   * - ``sdc/NAME_func.sdc``, ``sdc/NAME_bist.sdc``, ``sdc/NAME_shift.sdc``
+     - Stand-alone constraints of the routed layout in each mode, with the
+       reason of each exception and derate
+   * - ``scan/NAME_scan_map.tsv``
+     - Scan chains traced from the routed netlists
+   * - ``reports/timing.rst``, ``reports/ir.rst``
+     - Setup, hold and static drop of the level. The top's reports add flat
+       timing and the drop stand-in
+   * - ``bist/`` (top only)
+     - BIST map as checked, BIST results on the routed netlists, and BIST
+       timing of each power group
+   * - ``check/`` (top only)
+     - Port-by-port comparison of each top timing view with the routed top
+   * - ``README.rst``
+     - Guide to the folder
+
+Two maps are committed with the design. ``doc/scan_map.tsv`` is written by
+``make scan-map-doc`` and ``doc/bist_map.tsv`` by ``make bist-map``, and the
+first line of each names its generator.
+
+Timing views
+~~~~~~~~~~~~
+
+The lane views are those that the lane flow wrote for the top. Each top view
+is written in a timing session of its own corner, from the routed netlist,
+the lane views of that corner and the SPEF of the top's sign-off run. It
+uses the flow's constraint mode, with ``test_mode`` held at 1,
+``scan_en`` free and no driving cells. It therefore has no arcs at
+``test_mode`` and keeps the arcs from the clock to ``scan_out``. The
+multicycle paths of that mode are not in it, so you give the chip's own
+exceptions for the scan ports. A top view enters the hand-off only after the
+static timer has compared it port by port with the routed top under the same
+constraints and parasitics, and found every figure within 1% or 0.5 ps or
+asking more of your logic than the routed top needs. Ports of the second
+kind are listed in ``check/compare_CORNER.txt`` and under Known limitations.
+
+The memories have a typical Liberty view only, and every corner of the lane
+and top views uses it. Wherever a path meets a memory, its figures are
+estimates.
+
+The constraints of both levels derate cell and net delays by 5% (0.95
+early and 1.05 late) and the memories by 10% (0.90 and 1.10), because the
+memories have a typical view only. The Liberty views carry these derates in
+their setup and hold checks but not in their delay arcs. You must apply the
+0.95 early and 1.05 late cell derate to the ``spf_top`` instance in your
+timing, and to each ``spf_lane`` instance when you time the top through the
+lane views, so that their clock-to-output and combinational arcs grow as
+they do inside the block.
 
 Instantiating and clocking
 --------------------------
 
-You instantiate ``spf_top`` with all ports connected. ``test_mode`` and
-``scan_en`` must be tied to 0 or driven from your test controller, and must
-stay static in functional and BIST use. Inputs are synchronous to ``clk``.
-
-The block has one clock input, ``clk``, and no other clock. It runs at
-1.35 GHz in functional and BIST use and at 100 MHz in scan shift, from the
-same root. The clock tree inside the block is balanced to the lanes, and the
-port registers are clocked within 30 ps of their mean arrival. Port timing
-counts from that mean arrival, so your registers that talk to the block must
-be clocked at the block's insertion delay to its port registers. That delay
-comes from the top clock tree run and is not yet measured.
-
-Reset sequence
---------------
-
-``rst_n`` is synchronous and active low, and ``clk`` must run while it is
-low. Hold it low for at least 16 edges. Let R be the first edge that samples
-it high again. ``s_axis_tready`` stays low until after edge R+4, so the first
-beat can be accepted at R+5. Beats that were accepted but not delivered when
-reset began are discarded, and unfinished commands are abandoned. Reset
-clears the active query mask, so all match bits are 0 until the next swap,
-although the memories keep their contents.
-
-Boot sequence
--------------
-
-Use this sequence after each reset.
-
-#. Reset the block as above.
-#. Write the staging set with command beats: ``STAGE_ACCEPT`` and
-   ``STAGE_EDGE`` for each of the 256 rows of the six columns,
-   ``STAGE_BOUNDS`` for each query and one ``STAGE_MASK``. A full set is
-   3,137 beats.
-#. Send ``SWAP``. ``s_axis_tready`` is low for about 261 cycles while the
-   set is copied.
-#. Send tuple beats.
-
-To test the memories, send ``BIST`` after reset and before the staging
-writes. The run takes about 7,750 cycles and returns one status beat, whose
-``bist_fail`` field gives one bit for each of the 61 memories. BIST
-overwrites the staging copy and clears the active mask, so you must write
-the whole staging set and swap again before sending tuples. The command
-encodings are given in *Pauraque-SPF interface*, Command beats.
-
-Port timing budgets
--------------------
-
-Budgets are the delays outside the block, counted from the mean clock arrival
-at the port registers. Setup uncertainty is 22 ps and hold uncertainty 8 ps.
+Instantiate ``spf_top`` with every port connected. The full port table is in
+*Pauraque-SPF interface*, Ports. The ports below set the clock, the reset
+and the test state.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 16 36
+   :widths: 16 8 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - The only clock. It runs at 0.740 ns (1.35 GHz) in functional use and
+       BIST and at 10 ns (100 MHz) in scan shift, from the same root
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, held for at least 16 edges with
+       ``clk`` running
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan test and 0 otherwise. ``scan_out`` is low while it is 0
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the chains. Hold it at 0 in functional use and BIST
+   * - ``scan_in``
+     - in
+     - 76
+     - Chain inputs. Chains 0 to 11 are in the top, and chains 12+16n to
+       27+16n in lane n
+   * - ``scan_out``
+     - out
+     - 76
+     - Chain outputs, numbered as ``scan_in``
+
+Every input is synchronous to ``clk``. ``test_mode`` and ``scan_en`` are
+buffered but never registered inside the block, and they must stay static
+in functional use and BIST.
+
+Clock and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pin is on the south edge, between the two south lanes. The tree
+inside the block is balanced to the lanes' own trees, so the top's registers
+and the lanes' registers are clocked together. Port timing counts from the
+mean clock arrival at the port registers, not from the ``clk`` pin. Clock
+your registers that talk to the block at that arrival, which means that the
+``clk`` pin must see each edge earlier than they do by the insertion delay
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - Mean arrival at the port registers, bare ``clk`` pin (ps)
+     - Mean arrival, ``clk`` driven by ``BUFx4_ASAP7_75t_R`` (ps)
+     - Furthest port register from the mean (ps)
+   * - SS
+     - 324.8
+     - 366.8
+     - 26.9
+   * - TT
+     - 244.8
+     - 268.6
+     - 20.0
+   * - FF
+     - 199.6
+     - 215.0
+     - 18.7
+
+The first column comes from the hand-off views of run top-42, measured as
+the timing views are, from the ``clk`` pin with no driving cell on the
+routed layout with its sign-off parasitics. The other two come from the
+clocks check of the sign-off run of run top-42, whose constraints drive
+every input through a ``BUFx4_ASAP7_75t_R``. Use the arrival that matches
+the way your tree drives the pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is a delay outside the block, counted from the mean clock
+arrival at the port registers. An input delay is the time from that clock
+edge until the data reaches the port. An output delay is the time that your
+logic takes from the port to its register, setup included. The block keeps
+the rest of the period, less an uncertainty of 22 ps for setup and 8 ps for
+hold in every mode. The minimum delay is 0 on every port, so an input must
+not change before the mean arrival. Any difference between the clock at your
+registers and that arrival comes out of your side of the budget.
+
+In the stand-alone SDC, each port delay is given against a reference pin,
+the clock pin of the register that lies nearest the mean clock arrival of
+the routed layout at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 10 20
 
    * - Ports
-     - Modes
-     - Outside delay
-     - Load and driver
-   * - ``s_axis_*``
-     - ``func``, ``bist``
-     - 300 ps
-     - ``BUFx4_ASAP7_75t_R``, 4 fF
-   * - ``m_axis_*``
-     - ``func``, ``bist``
-     - 330 ps
+     - ``func`` and ``bist``, max (ps)
+     - ``shift``, max (ps)
+     - Min (ps)
+     - Driver or load
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tvalid`` (in)
+     - 300
+     - 4,000
+     - 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``s_axis_tready`` (out)
+     - 300
+     - 4,000
+     - 0
+     - 4 fF
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``m_axis_tvalid`` (out)
+     - 330
+     - 4,000
+     - 0
      - 8 fF
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``shift``
-     - 4 ns (40% of 10 ns)
-     - ``BUFx4_ASAP7_75t_R``, 4 fF
-   * - ``rst_n`` and other ports
-     - every mode
-     - 40% of the period
-     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - ``m_axis_tready`` (in)
+     - 330
+     - 4,000
+     - 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` (in)
+     - 296
+     - 4,000
+     - 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out`` (out)
+     - 296
+     - 4,000
+     - 0
+     - 4 fF
 
-Note that ``s_axis_tready`` is ANDed with ``rst_n`` inside the block, so
-there is a path from the ``rst_n`` pin to the ``s_axis_tready`` pin within one
-cycle. The two budgets above leave about 120 ps for it inside the block, and
-you must not add delay beyond them on either side.
+The figures are those of the port budget table of the hand-off of run
+top-42. ``s_axis_tready`` is a register ANDed with ``rst_n`` inside the
+block, so a path runs from the ``rst_n`` pin to the ``s_axis_tready`` pin
+within one cycle. Its two budgets leave the block about 120 ps
+(*Pauraque-SPF specification*, Timing), and you must keep your side of both
+ports within them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path inside the block, hand-off check of run top-42
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``rst_n`` to ``s_axis_tready``, longest
+     - 92.6
+     - 63.9
+     - 48.2
+
+The block's own timing closes at sign-off and flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 16 22
+
+   * - Timing
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Source
+   * - Lane alone, sign-off
+     - +25.7
+     - +7.2
+     - run lane-19
+   * - Top with the lane views, sign-off
+     - +21.3
+     - +8.1
+     - run top-42
+   * - Top flat with the four lanes, every mode
+     - +19.4
+     - +8.1
+     - run top-42, ``make flat-timing``
+
+Reset and boot
+--------------
+
+``rst_n`` is a synchronous input with a port budget, not an asynchronous
+reset. Drive it from a register clocked like the rest of your interface,
+keep ``clk`` running while it is low, and hold it low for at least 16 edges.
+Let L be the first edge that samples it low and R the first edge that
+samples it high again. The full behaviour is in *Pauraque-SPF interface*,
+Reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - ``s_axis_tready`` low
+     - from before L until after R+3
+   * - First beat accepted on ``s_axis``
+     - R+5 at the earliest
+   * - ``m_axis_tvalid`` low
+     - after L+1
+   * - Beats accepted before L and not handshaked by L+1
+     - discarded
+
+Reset clears the active and staging query masks, the match counters, the
+status fields, the output queue and the pipeline. The memories and the bound
+flip-flops keep their contents, but the active mask is 0, so every match bit
+is 0 until the next swap.
+
+Use this sequence after each reset.
+
+#. Reset the block and wait until ``s_axis_tready`` is high.
+#. To test the memories, send ``BIST`` now and read its status beat, as
+   described under BIST below. BIST overwrites the staging copy, so run it
+   before you write the staging set.
+#. Write the staging set with command beats. A full set is one
+   ``STAGE_ACCEPT`` and one ``STAGE_EDGE`` for each of the 256 rows of the
+   six columns, one ``STAGE_BOUNDS`` for each of the 64 queries and one
+   ``STAGE_MASK``, 3,137 beats in all. Staging writes do not stop the
+   ingress. The encodings are in *Pauraque-SPF interface*, Command beats.
+#. Send ``SWAP``. ``s_axis_tready`` stays low while the set is copied, and
+   rises once the whole new set is active. Wait for it to rise rather than
+   counting edges.
+#. Send tuple beats. Each tuple beat returns one match beat, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Cycles
+     - Source
+   * - Swap stall, ``m_axis_tready`` high
+     - 260
+     - bench run swap, run top-42
+   * - Tuple beat to match beat, empty output queue
+     - 6
+     - bench runs, run top-42
+   * - Tuple beat to match beat, at most, ``m_axis_tready`` high
+     - 7
+     - bench runs, run top-42
+
+You can write the next set into staging while tuples stream and swap when it
+is complete. Tuples accepted before the swap use the old set and tuples
+accepted after it the new set.
+
+Test
+----
+
+BIST
+~~~~
+
+Send a command beat (``s_axis_tuser`` at 1) with opcode 0x20, ``BIST``. The
+block stops the ingress and runs March C- on every memory in three power
+groups in turn, lanes 0 and 1, lanes 2 and 3, then the 13 staging memories.
+It then returns one status beat on ``m_axis`` with ``m_axis_tuser`` and
+``m_axis_tlast`` at 1, and ``s_axis_tready`` rises again once that beat has
+entered the output queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - BIST figure
+     - Cycles
+     - Source
+   * - Command handshake to status beat handshake, ``m_axis_tready`` high
+     - 7,718
+     - bench run bist, run top-42
+   * - Limit
+     - 16,000
+     - *Pauraque-SPF specification*, BIST
+
+At 0.740 ns the run of the bench takes about 5.7 us. The status beat holds
+these fields, and a later ``READ_STATUS`` returns them for the last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Bits
+     - Field
+     - Value after BIST
+   * - 124 to 64
+     - ``bist_fail``
+     - Bit 64+m is set if memory m failed
+   * - 143 to 128
+     - ``bist_cycles``
+     - Edges from the command's handshake until the status beat entered
+       the output queue
+   * - 200
+     - ``bist_ran``
+     - 1
+   * - 63 to 0
+     - ``active_mask``
+     - 0, because BIST clears the active query mask
+
+A good block returns ``bist_fail`` all 0. ``doc/bist_map.tsv`` lists each
+memory with its number m (``fail_bit``), its bit in the status beat
+(``status_bit``), its instance, macro, size, address range, power group,
+controller and collar. The numbering is also given in *Pauraque-SPF
+interface*, Memory numbering. BIST overwrites all 61 memories, so write the
+whole staging set and swap again before you send tuples.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop without asynchronous reset, and the test
+enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
+``scan_en``, the 76 ``scan_in`` and ``scan_out`` ports, and ``clk`` at
+10 ns (100 MHz), which the ``shift`` mode of the constraints times.
+
+#. Set ``test_mode`` to 1. The chain outputs stay low while it is 0.
+#. Set ``scan_en`` to 1 and shift. Chain i runs from ``scan_in[i]`` to
+   ``scan_out[i]``.
+#. Set ``scan_en`` to 0 for the capture edges, then shift again.
+#. After the test, set ``test_mode`` and ``scan_en`` to 0, reset the block,
+   and load and swap a query set as after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 32 30
+
+   * - Chains
+     - Level
+     - Flip-flops a chain
+     - Inversion parity
+   * - 0 to 11
+     - top
+     - 894 in ten chains, 895 in chains 5 and 11
+     - even for 894, odd for 895
+   * - 12 to 75
+     - lanes, 16 a lane
+     - 813 in 48 chains, 814 in 16
+     - odd for 813, even for 814
+
+``doc/scan_map.tsv`` gives each chain's ports, lane and chain within the
+lane, length, first and last flip-flop, count of inversions and parity. A
+chain of odd parity returns the complement of the bits shifted in. The
+longest chain sets the shift count of a full load at 895 edges. The map was
+traced from the routed netlists, and the scan shift simulation of run top-42
+shifted all 76 chains as it states.
 
 Power
 -----
 
-All power figures here are estimates. The macros have a typical-only model
-and count 4 mW for each ``fakeram_256x128`` and 2.5 mW for each other macro.
+The sign-off runs measure power on one workload, the bench run workload, in
+the ``func`` mode at the TT corner with ``clk`` at 0.740 ns. The run resets
+the block, writes a full query set, swaps, streams tuple beats back to back
+and reads the counters and status, so the figure is an average over those
+phases. Activity comes from a simulation without cell delays, so glitch
+power is left out. Each memory counts with its Liberty power and a fixed
+4 mW for each ``fakeram_256x128`` and 2.5 mW for each other memory
+(*Pauraque-SPF specification*, Layers and power), so every figure here is an
+estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
-   * - Condition
-     - Macros (estimate)
-     - Total
-   * - Filtering, all 48 lane macros read every cycle
-     - 156 mW
-     - not yet measured
-   * - Swap, 13 staging macros read and 48 lane macros written
-     - 197.5 mW
-     - not yet measured
-   * - BIST, lanes 0 and 1 or lanes 2 and 3
-     - 78 mW
-     - not yet measured
-   * - BIST, staging macros
-     - 41.5 mW
-     - not yet measured
+   * - Figure
+     - ``spf_top``, whole block, run top-42
+     - ``spf_lane``, one lane, run lane-19
+   * - Total (mW)
+     - 522.1
+     - 101.3
+   * - Clock (mW)
+     - 6.7
+     - 4.7
+   * - Sequential (mW)
+     - 12.3
+     - 7.5
+   * - Combinational (mW)
+     - 7.7
+     - 4.8
+   * - Macros (mW)
+     - 495.5
+     - 84.3
+   * - Internal (mW)
+     - 64.5
+     - 53.8
+   * - Switching (mW)
+     - 9.5
+     - 6.9
+   * - Leakage (mW)
+     - 1.75
+     - 1.56
+   * - Workload (ns)
+     - 7,039.62
+     - 7,039.62
+   * - Energy of the workload (nJ)
+     - 3,676.4
+     - 712.8
 
-Cell power comes from the workload run on the routed netlist, which has not
-been made yet.
-
-Physical interface
-------------------
+The top's figure is that of the whole block, because its sign-off counts
+each lane as a macro at the power of the lane's own run. Clock, sequential,
+combinational and macro power add up to the total. Internal, switching and
+leakage power cover only the level's own cells and memories by their
+Liberty power, without the lanes and without the fixed memory figure, so
+they add up to less.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 50 50
+
+   * - Share of the block, ``make drop-check`` of run top-42
+     - Power
+   * - Each of the four lanes
+     - 101.3 mW
+   * - Each of the 13 staging memories
+     - 6.96 mW
+   * - Cells of the top, together
+     - 26.7 mW
+
+No run measures BIST, the swap or scan shift on their own, so this guide
+gives no power figure for them. BIST runs its memories in three power groups
+so that at most the 24 memories of two lanes are tested at once.
+
+Bumps and supply pins
+---------------------
+
+The block is fed from a bump array on M9 over its whole area. Its VDD and
+VSS pins in the LEF are the pieces of its M9 straps that lie under a bump
+pad of their net. The drop figures below take each of these pin shapes as an
+ideal source, so your bump array must land on these positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
 
    * - Item
      - Value
+     - Source
    * - Die
-     - 518 x 370 um. The height follows the lane height, which the first synthesis can change
-   * - Signal layers
-     - M1 to M7
-   * - Power
-     - mesh on M8 and M9, VDD and VSS pins on M9
+     - 522.288 x 373.14 um
+     - run top-42
+   * - Bump pitch of each net
+     - 40 um in x and in y
+     - run top-42
+   * - VDD bump centres
+     - x and y = 20 + 40k um
+     - run top-42
+   * - VSS bump centres
+     - x and y = 40 + 40k um
+     - run top-42
+   * - Nearest bumps of opposite nets
+     - 28 um apart
+     - run top-42
+   * - Bump pad
+     - 16 um square
+     - run top-42
+   * - Supply pin layer
+     - M9
+     - LEF of run top-42
+   * - VDD pin shapes
+     - 189
+     - LEF of run top-42
+   * - VSS pin shapes
+     - 171
+     - LEF of run top-42
+   * - M8 and M9 mesh
+     - straps 1.6 um wide at a 10.8 um pitch
+     - run top-42
+   * - M7 straps
+     - 0.544 um wide at a 10.8 um pitch, also over the lanes, where they
+       pick up the lanes' M6 supply pins
+     - run top-42
+
+The signal pins lie on three edges. The LEF blocks every layer from M1 to M9
+over the whole outline, so your wiring reaches only the pins and does not
+cross the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 64 24
 
    * - Edge
-     - Pins
+     - Pins, from the LEF of run top-42
+     - Layers
    * - West
-     - ``s_axis_*`` and ``rst_n``, at the height of the spine (y = 135 to 235 um)
+     - ``s_axis_*`` and ``rst_n``, y = 125.2 to 248.0 um
+     - M4 and M6
    * - East
-     - ``m_axis_*``, at the height of the spine
+     - ``m_axis_*``, y = 127.8 to 240.3 um
+     - M4 and M6
    * - South
-     - ``clk`` at the channel between the south lanes (x = 259 um), then ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+     - ``clk`` at x = 261.1 um, and ``test_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out`` from x = 7.2 to 512.8 um
+     - M7
    * - North
      - none
+     -
 
-The supply pins are on M9 under a bump array of 40 um pitch: VDD bumps at x
-and y = 20 + 40k um, VSS bumps at 40 + 40k um, each a 16 um square pad. Each
-pin is the piece of a 1.6 um M9 strap of its net under a pad. Your bump
-array must land on these positions, or feed M9 at least as densely. The
-static IR drop inside the block is limited to 3% of the supply (0.8% in
-each lane and 2.2% in the top), counted from these pins. The lane measures
-0.20%. At the top, the router's own drop analysis with each lane's current
-spread over its supply pins measures 1.96% on VSS and 1.51% on VDD; the
-sign-off analysis, which takes each lane's current at one point of each of
-its pin shapes, reads 4.97% and stays an open item (see the project's list
-of open items).
+Static drop
+-----------
+
+The static drop inside the block may be at most 3% of the supply. The limit
+is shared, 0.8% inside a lane and 2.2% in the top, because the drops of the
+two levels add (*Pauraque-SPF specification*, Layers and power). Each figure
+counts from its level's supply pins with ideal supplies at them, the lane's
+M6 pins and the top's M9 pins, so the drop in your bumps, package and grid
+comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Analysis
+     - VDD
+     - VSS
+     - Limit
+     - Source
+   * - Lane, sign-off
+     - 0.20%
+     - 0.20%
+     - 0.8%
+     - run lane-19
+   * - Top, sign-off (open)
+     - 4.83%
+     - 4.97%
+     - 2.2%
+     - run top-42
+   * - Top, stand-in ``make drop-check``
+     - 1.51%
+     - 1.96%
+     - 2.2%
+     - run top-42
+   * - Lane and top, sign-off figures
+     -
+     - 5.17%
+     - 3%
+     - runs lane-19 and top-42
+   * - Lane and top, stand-in figure for the top
+     -
+     - 2.16%
+     - 3%
+     - runs lane-19 and top-42
+
+The sign-off command's drop analysis of the top in run top-42 takes each
+lane's current, about 145 mA, at one node in the middle of each of the
+lane's 22 M6 supply pin shapes of a net. The current then runs along each
+0.288 um shape to that node, and its worst node lies in the middle of
+``u_lane2``. Inside the lane the same shapes feed the lane's own grid, whose
+drop the lane's run already counts. Run record ir-01 accounts for the figure
+by hand from the command's own current file. It also shows the stand-in
+script giving the command's figure (4.96%) when it runs in the command's
+analysis. The project lists the item as a fault of the command, and it stays
+open in the project's list of open items.
+
+``make drop-check`` stands in for that analysis. It runs the router's own
+drop analysis of the same grid, bumps and powers, and spreads each lane's
+current over the nodes where the top's vias meet the lane's pins. Its worst
+node lies at the staging memories. The project's check of the shared budget,
+``make check-targets``, takes the sign-off figure and fails on it. For your
+grid this means that the block meets its 3% by the stand-in's figure only.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Limitation
+     - Figure
+     - Source
+   * - The top is not signed off. Its sign-off run is open on the static
+       drop alone, and the lane is signed off
+     - Top SIGNOFF OPEN with 29 checks passed, lane SIGNOFF PASS
+     - runs top-42 and lane-19
+   * - The top's Liberty views at SS and FF ask more hold at
+       ``m_axis_tready`` than the routed top needs, by more than the 1% or
+       0.5 ps within which every other figure agrees. The views are safe to
+       use there, and ``check/compare_SS.txt`` and ``compare_FF.txt`` list
+       the port
+     - 5.29 ps more at SS (2.29 ps allowed) and 2.50 ps more at FF
+       (1.43 ps allowed)
+     - hand-off of run top-42
+   * - The port registers lie within the specification's 30 ps of their
+       mean clock arrival with little to spare at SS
+     - 26.9 ps at SS, 20.0 ps at TT, 18.7 ps at FF
+     - run top-42
+   * - The memories have a typical timing view only, so timing near them
+       and all power figures are estimates
+     - Derate of 10% on the memories
+     - *Pauraque-SPF specification*, Memories
+   * - The drop stand-in leaves little margin at the staging memories. A
+       denser M8 and M9 mesh with wider M5 straps lowered it in trial runs,
+       but moved the placement, whose timing did not close in those runs
+     - 1.96% against 2.2%. The trials gave 1.19%
+     - run top-42, runs top-34 to top-39
+   * - The physical checks are partial. The rule deck ran on a sample of
+       windows. ASAP7 has no LVS deck, so the metal was traced to the cell
+       pins without device extraction. The kit has no antenna rules. Run
+       your own full checks on the merged GDS
+     - DRC on 403 of 2,014 windows, clean
+     - run top-42
+   * - Two control mutants of the top survive the sign-off mutant check.
+       Mutant 91, a lost carry of a match counter, is caught by
+       ``make sim-collector``. Mutant 109, a second take of lanes 0 and 1's
+       BIST fail flags, is shown equal by reasoning only
+     - 18 of 20 control mutants caught
+     - run top-42, run record mutants-01
+   * - Scan capture, with ``test_mode`` at 1 and ``scan_en`` at 0, has no
+       timing mode of its own, and the scan shift simulation holds both at
+       1, so only the shift has been simulated
+     -
+     - *Pauraque-SPF specification*, Clocking, and run top-42
+   * - ``make signoff`` exits with an error, because the project's check of
+       the shared drop budget takes the top's open sign-off figure
+     - 5.17% against 3%, and 2.16% with the stand-in's figure
+     - run top-42
