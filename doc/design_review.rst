@@ -85,7 +85,7 @@ which covering runs have passed and which are still to be made.
    * - C2
      - The drop stand-in read 1.96% against 2.2% at the staging memories, a tenth of the top's budget to spare.
      - medium
-     - Not fixed yet. M8 and M9 straps at half the M7 pitch and M5 straps 0.408 um wide gave 1.19%, but the wider M5 took a via name that the lane uses (see C8). With that name avoided (run top-39) the new grid moved the placement, and the ECO's timer read about -24 ps of setup after its repairs, so the grid of run top-33 stays.
+     - Not fixed yet. M8 and M9 straps at half the M7 pitch and M5 straps 0.408 um wide gave 1.19%, but the wider M5 took a via name that the lane uses (see C8). With that name avoided (run top-39) the new grid moved the placement, and the ECO's timer read about -24 ps of setup after its repairs, so the grid of run top-33 stays. Denser M8 and M9 straps, which carry no signal, could be added after routing without moving the placement; that was not tried.
      - ``make drop-check``, runs top-34 to top-39
    * - C3
      - The output registers behind one collector gate lay 36.5 ps after the mean clock arrival at SS and 30.5 ps at TT, over the 30 ps of the specification.
