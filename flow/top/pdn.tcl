@@ -25,6 +25,8 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -pitch $strap_pitch -offset
 
 # Straps and mesh over the whole die
 # M7 straps also run over the lanes, where they pick up the lane M6 pins.
+# Once the top is routed, mesh.tcl puts an M8 and an M9 strap between each
+# two of these, where they move no cell or wire.
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch $strap_pitch -offset 2.7 \
   -spacing [expr {$strap_pitch / 2 - 0.544}]
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -pitch $strap_pitch -offset 2.7 \

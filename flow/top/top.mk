@@ -95,7 +95,7 @@ top-check-route: top-check-cts
 	$(call top_check,route,flow/top/eco.tcl flow/top/clock_util.tcl flow/top/recover_vt.tcl,$(call top_settings,$(TOP_KEYS_route)),5_1_grt)
 
 top-check-final: top-check-route
-	$(call top_check,final,flow/top/final_report.tcl,$(call top_settings,$(TOP_KEYS_final)); sha256sum < $(LANE_GDS),6_1_fill)
+	$(call top_check,final,flow/top/final_report.tcl flow/top/mesh.tcl flow/top/bumps.tcl,$(call top_settings,$(TOP_KEYS_final)); sha256sum < $(LANE_GDS),6_1_fill)
 
 # Run the stages
 floorplan-top: top-check-floorplan
