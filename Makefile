@@ -19,7 +19,10 @@ TOP_NETLIST := $(TOP_SYNTH)/spf_top.v
 SIM_BUILD := $(CURDIR)/build/sim
 SIGNOFF ?= signoff
 # Cores of each sign-off run: CI runs up to three side by side, a whole sign-off runs alone
+# A layout check of CI times three modes at three corners and then audits the constraints of each mode at SS; with
+# nine jobs they all run at once instead of in waves, at the end of the build where little else runs beside it.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LAYOUT_JOBS ?= 9
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_CI := $(CURDIR)/build/signoff-ci
 
@@ -158,10 +161,10 @@ check-lane-function:
 LAYOUT_CHECKS := placement,macros,grid,routing,slack,constrained,sdc
 
 layout-check-lane: final-lane
-	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
+	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/lane-layout
 
 layout-check-top: final-top
-	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/top-layout
+	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_CI)/top-layout
 
 # Layout of each level
 -include flow/lane/lane.mk
