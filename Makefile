@@ -309,6 +309,7 @@ check-targets:
 # solves the top's grid with the router's own analysis (see the README).
 DROP_LIMIT_PCT ?= 2.2
 DROP_WORK = $(SIGNOFF_RUNS)/drop
+DROP_DEF = $(TOP_RESULTS)/6_final.def
 
 .PHONY: drop-check
 
@@ -317,10 +318,29 @@ drop-check:
 	@powers=$$(python3 scripts/drop_powers.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top) || exit 1; \
 	env $$powers DROP_RC=$(PLATFORM_DIR)/setRC.tcl DROP_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  DROP_LEFS="$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram7_64x256.lef" \
-	  DROP_LANE_LEF=$(LANE_VIEWS)/spf_lane.lef DROP_DEF=$(TOP_RESULTS)/6_final.def DROP_WORK=$(DROP_WORK) \
+	  DROP_LANE_LEF=$(LANE_VIEWS)/spf_lane.lef DROP_DEF=$(DROP_DEF) DROP_WORK=$(DROP_WORK) \
 	  DROP_LIMIT_PCT=$(DROP_LIMIT_PCT) DROP_VOLTS=0.7 \
 	  $(PNR) scripts/lane_pin_drop.tcl > $(DROP_WORK)/drop.log 2>&1; status=$$?; \
 	grep '^lane_pin_drop: ' $(DROP_WORK)/drop.log | grep -v ' ohm$$'; exit $$status
+
+# Map of the stand-in's VSS drop, and the same on the routed top before the final stage's added straps
+# drop-map-before solves the grid of the routed top as it was before the final stage (6_1_fill) and
+# draws it left of the final one; both need drop-check to have run.
+DROP_BEFORE_WORK = $(SIGNOFF_RUNS)/drop-before
+DROP_MAP ?= $(DROP_WORK)/vss-drop-map.png
+drop_map = python3 scripts/drop_map.py $(foreach work,$(1),--csv $(work)/VSS.voltage.csv) --net VSS --supply 0.7 \
+  --limit-mv $$(python3 -c 'print(round($(DROP_LIMIT_PCT) * 7, 3))') --def $(DROP_DEF) --out $(2)
+
+.PHONY: drop-map drop-map-before
+
+drop-map:
+	$(call drop_map,$(DROP_WORK),$(DROP_MAP))
+
+drop-map-before:
+	@mkdir -p $(DROP_BEFORE_WORK)
+	DEF_ODB=$(TOP_RESULTS)/6_1_fill.odb DEF_OUT=$(DROP_BEFORE_WORK)/6_1_fill.def $(PNR) scripts/write_def.tcl > $(DROP_BEFORE_WORK)/write_def.log 2>&1
+	$(MAKE) --no-print-directory drop-check DROP_WORK=$(DROP_BEFORE_WORK) DROP_DEF=$(DROP_BEFORE_WORK)/6_1_fill.def
+	$(call drop_map,$(DROP_BEFORE_WORK) $(DROP_WORK),$(DROP_BEFORE_WORK)/vss-drop-map.png)
 
 # Everything that exists
 all: $(ALL_TARGETS)
