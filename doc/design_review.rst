@@ -4,8 +4,8 @@ Pauraque-SPF design review
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
-changed architecture. Rows C1 to C11 are faults found while the layout was
-closed for sign-off. All faults were fixed except R9, C1, C2 and C11. The last column says
+changed architecture. Rows C1 to C12 are faults found while the layout was
+closed for sign-off. All faults were fixed except R9, C1, C11 and C12. The last column says
 which covering runs have passed and which are still to be made.
 
 .. list-table::
@@ -85,8 +85,8 @@ which covering runs have passed and which are still to be made.
    * - C2
      - The drop stand-in read 1.96% against 2.2% at the staging memories, a tenth of the top's budget to spare.
      - medium
-     - Not fixed yet. M8 and M9 straps at half the M7 pitch and M5 straps 0.408 um wide gave 1.19%, but the wider M5 took a via name that the lane uses (see C8). With that name avoided (run top-39) the new grid moved the placement, and the ECO's timer read about -24 ps of setup after its repairs, so the grid of run top-33 stays. Denser M8 and M9 straps, which carry no signal, could be added after routing without moving the placement; that was not tried.
-     - ``make drop-check``, runs top-34 to top-39
+     - Once the top is routed, its final stage puts an M8 and an M9 strap midway between each two of the grid's straps, with vias at each whole crossing and bump pins over the new M9 straps (``flow/top/mesh.tcl``). M8 and M9 carry no signal, so nothing placed or routed moves. The stand-in reads 1.49% on VSS and 1.33% on VDD. Denser straps in the grid stage itself (1.19% with M5 straps 0.408 um wide) moved the placement, and the ECO's timer read about -24 ps of setup after its repairs (run top-39).
+     - ``make drop-check``, run top-43 (run record ir-02); trials in runs top-34 to top-39
    * - C3
      - The output registers behind one collector gate lay 36.5 ps after the mean clock arrival at SS and 30.5 ps at TT, over the 30 ps of the specification.
      - medium
@@ -132,3 +132,8 @@ which covering runs have passed and which are still to be made.
      - medium
      - Not fixed. Listed in the integration notes as a limitation.
      - none
+   * - C12
+     - The straps added on M8 lie over the top's M7 wires, the clock's among them. With them the mean clock arrival at the port registers rose from 366.8 to 374.0 ps at SS, the latest port register went from 26.9 to 27.7 ps after the mean against 30 ps, and flat setup at SS from +19.4 to +18.2 ps.
+     - low
+     - Not fixed: the drop stand-in gains 0.47 points of the top's 2.2% for 0.8 ps of the 30 ps. The latest register sits behind the output gate that the ECO may not move (C9); sign-off setup stays +21.3 ps and hold went to +8.2 ps.
+     - sign-off clocks and slack, run top-43

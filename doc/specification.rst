@@ -807,15 +807,20 @@ The top is fed from a bump array on M9. Each net has a bump every 40 um in
 both directions, VDD at x and y = 20 + 40k um and VSS at 40 + 40k um, so
 that the nearest bumps of opposite nets are 28 um apart. A bump is a 16 um
 square pad, and the block's supply pins are the pieces of its M9 straps
-(1.6 um wide, 10.8 um pitch) that lie under a pad of their net. Every lane
+(1.6 um wide, 5.4 um pitch) that lie under a pad of their net. Every lane
 is then fed from directly above, and the top mesh does not carry the current
 of one lane across another.
 
 The M6 straps of the top stand at the M7 pitch (10.8 um), because the
 staging memories' M4 supply pins reach M7 only through them: at twice that
-pitch the drop at those memories was 3.40%, at the M7 pitch 1.96%. The drop
-figures of each run, and the way the sign-off analysis reads the lanes'
-current, are in the run records and in the list of open items.
+pitch the drop at those memories was 3.40%, at the M7 pitch 1.96%. The M8
+and M9 straps are laid at the M7 pitch with the grid, and once the top is
+routed its final stage adds one midway between each two, with the grid's
+vias at each crossing, so that they stand at 5.4 um; M8 and M9 carry no
+signal, and the added straps move nothing that is placed or routed. With
+them the drop at the staging memories is 1.49%. The drop figures of each
+run, and the way the sign-off analysis reads the lanes' current, are in the
+run records and in the list of open items.
 
 Macro power counts 4 mW for each ``fakeram_256x128`` and 2.5 mW for each other
 macro. The figures rest on the typical-only macro model and are estimates.
