@@ -38,8 +38,8 @@ The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
 and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
 holds the four lanes, so you need the lane folder only when you time or
 check the block flat. The figures that this guide takes from the hand-off
-come from the views of the layouts of runs lane-19 and top-42, the clean
-build of release 1.0.
+come from the views of the layouts of runs lane-21 and top-44, the clean
+build of release 1.1 (commit f9471f0).
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +179,22 @@ below.
      - Mean arrival, ``clk`` driven by ``BUFx4_ASAP7_75t_R`` (ps)
      - Furthest port register from the mean (ps)
    * - SS
-     - 324.8
-     - 366.8
-     - 26.9
+     - 328.6
+     - 374.0
+     - 27.7
    * - TT
-     - 244.8
-     - 268.6
-     - 20.0
+     - 247.9
+     - 273.5
+     - 20.5
    * - FF
-     - 199.6
-     - 215.0
-     - 18.7
+     - 202.3
+     - 218.8
+     - 19.2
 
-The first column comes from the hand-off views of run top-42, measured as
+The first column comes from the hand-off views of run top-44, measured as
 the timing views are, from the ``clk`` pin with no driving cell on the
 routed layout with its sign-off parasitics. The other two come from the
-clocks check of the sign-off run of run top-42, whose constraints drive
+clocks check of the sign-off run of run top-44, whose constraints drive
 every input through a ``BUFx4_ASAP7_75t_R``. Use the arrival that matches
 the way your tree drives the pin.
 
@@ -257,7 +257,7 @@ the routed layout at SS.
      - 4 fF
 
 The figures are those of the port budget table of the hand-off of run
-top-42. ``s_axis_tready`` is a register ANDed with ``rst_n`` inside the
+top-44. ``s_axis_tready`` is a register ANDed with ``rst_n`` inside the
 block, so a path runs from the ``rst_n`` pin to the ``s_axis_tready`` pin
 within one cycle. Its two budgets leave the block about 120 ps
 (*Pauraque-SPF specification*, Timing), and you must keep your side of both
@@ -267,7 +267,7 @@ ports within them.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Path inside the block, hand-off check of run top-42
+   * - Path inside the block, hand-off check of run top-44
      - SS (ps)
      - TT (ps)
      - FF (ps)
@@ -289,15 +289,15 @@ The block's own timing closes at sign-off and flat.
    * - Lane alone, sign-off
      - +25.7
      - +7.2
-     - run lane-19
+     - run lane-21
    * - Top with the lane views, sign-off
      - +21.3
-     - +8.1
-     - run top-42
+     - +8.2
+     - run top-44
    * - Top flat with the four lanes, every mode
-     - +19.4
-     - +8.1
-     - run top-42, ``make flat-timing``
+     - +18.2
+     - +8.2
+     - run top-44, ``make flat-timing``
 
 Reset and boot
 --------------
@@ -354,13 +354,13 @@ Use this sequence after each reset.
      - Source
    * - Swap stall, ``m_axis_tready`` high
      - 260
-     - bench run swap, run top-42
+     - bench run swap, run top-44
    * - Tuple beat to match beat, empty output queue
      - 6
-     - bench runs, run top-42
+     - bench runs, run top-44
    * - Tuple beat to match beat, at most, ``m_axis_tready`` high
      - 7
-     - bench runs, run top-42
+     - bench runs, run top-44
 
 You can write the next set into staging while tuples stream and swap when it
 is complete. Tuples accepted before the swap use the old set and tuples
@@ -388,7 +388,7 @@ entered the output queue.
      - Source
    * - Command handshake to status beat handshake, ``m_axis_tready`` high
      - 7,718
-     - bench run bist, run top-42
+     - bench run bist, run top-44
    * - Limit
      - 16,000
      - *Pauraque-SPF specification*, BIST
@@ -460,7 +460,7 @@ enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
 lane, length, first and last flip-flop, count of inversions and parity. A
 chain of odd parity returns the complement of the bits shifted in. The
 longest chain sets the shift count of a full load at 895 edges. The map was
-traced from the routed netlists, and the scan shift simulation of run top-42
+traced from the routed netlists, and the scan shift simulation of run top-44
 shifted all 76 chains as it states.
 
 Power
@@ -481,13 +481,13 @@ estimate.
    :widths: 40 30 30
 
    * - Figure
-     - ``spf_top``, whole block, run top-42
-     - ``spf_lane``, one lane, run lane-19
+     - ``spf_top``, whole block, run top-44
+     - ``spf_lane``, one lane, run lane-21
    * - Total (mW)
-     - 522.1
+     - 522.3
      - 101.3
    * - Clock (mW)
-     - 6.7
+     - 6.8
      - 4.7
    * - Sequential (mW)
      - 12.3
@@ -511,7 +511,7 @@ estimate.
      - 7,039.62
      - 7,039.62
    * - Energy of the workload (nJ)
-     - 3,676.4
+     - 3,676.5
      - 712.8
 
 The top's figure is that of the whole block, because its sign-off counts
@@ -525,7 +525,7 @@ they add up to less.
    :header-rows: 1
    :widths: 50 50
 
-   * - Share of the block, ``make drop-check`` of run top-42
+   * - Share of the block, ``make drop-check`` of run top-44
      - Power
    * - Each of the four lanes
      - 101.3 mW
@@ -555,38 +555,39 @@ ideal source, so your bump array must land on these positions.
      - Source
    * - Die
      - 522.288 x 373.14 um
-     - run top-42
+     - run top-44
    * - Bump pitch of each net
      - 40 um in x and in y
-     - run top-42
+     - run top-44
    * - VDD bump centres
      - x and y = 20 + 40k um
-     - run top-42
+     - run top-44
    * - VSS bump centres
      - x and y = 40 + 40k um
-     - run top-42
+     - run top-44
    * - Nearest bumps of opposite nets
      - 28 um apart
-     - run top-42
+     - run top-44
    * - Bump pad
      - 16 um square
-     - run top-42
+     - run top-44
    * - Supply pin layer
      - M9
-     - LEF of run top-42
+     - LEF of run top-44
    * - VDD pin shapes
-     - 189
-     - LEF of run top-42
+     - 378
+     - LEF of run top-44
    * - VSS pin shapes
-     - 171
-     - LEF of run top-42
+     - 351
+     - LEF of run top-44
    * - M8 and M9 mesh
-     - straps 1.6 um wide at a 10.8 um pitch
-     - run top-42
+     - straps 1.6 um wide at a 5.4 um pitch, half of them added after
+       routing
+     - run top-44
    * - M7 straps
      - 0.544 um wide at a 10.8 um pitch, also over the lanes, where they
        pick up the lanes' M6 supply pins
-     - run top-42
+     - run top-44
 
 The signal pins lie on three edges. The LEF blocks every layer from M1 to M9
 over the whole outline, so your wiring reaches only the pins and does not
@@ -597,7 +598,7 @@ cross the block.
    :widths: 12 64 24
 
    * - Edge
-     - Pins, from the LEF of run top-42
+     - Pins, from the LEF of run top-44
      - Layers
    * - West
      - ``s_axis_*`` and ``rst_n``, y = 125.2 to 248.0 um
@@ -636,37 +637,38 @@ comes on top of it.
      - 0.20%
      - 0.20%
      - 0.8%
-     - run lane-19
+     - run lane-21
    * - Top, sign-off (open)
-     - 4.83%
-     - 4.97%
+     - 4.16%
+     - 3.97%
      - 2.2%
-     - run top-42
+     - run top-44
    * - Top, stand-in ``make drop-check``
-     - 1.51%
-     - 1.96%
+     - 1.33%
+     - 1.49%
      - 2.2%
-     - run top-42
+     - run top-44
    * - Lane and top, sign-off figures
-     -
-     - 5.17%
+     - 4.36%
+     - 4.17%
      - 3%
-     - runs lane-19 and top-42
+     - runs lane-21 and top-44
    * - Lane and top, stand-in figure for the top
-     -
-     - 2.16%
+     - 1.53%
+     - 1.69%
      - 3%
-     - runs lane-19 and top-42
+     - runs lane-21 and top-44
 
-The sign-off command's drop analysis of the top in run top-42 takes each
+The sign-off command's drop analysis of the top in run top-44 takes each
 lane's current, about 145 mA, at one node in the middle of each of the
 lane's 22 M6 supply pin shapes of a net. The current then runs along each
 0.288 um shape to that node, and its worst node lies in the middle of
-``u_lane2``. Inside the lane the same shapes feed the lane's own grid, whose
-drop the lane's run already counts. Run record ir-01 accounts for the figure
-by hand from the command's own current file. It also shows the stand-in
-script giving the command's figure (4.96%) when it runs in the command's
-analysis. The project lists the item as a fault of the command, and it stays
+``u_lane2`` on VSS and of ``u_lane3`` on VDD. Inside the lane the same
+shapes feed the lane's own grid, whose drop the lane's run already counts.
+Run records ir-01 and ir-02 account for the figure by hand from the
+command's own current file. Run record ir-01 also shows the stand-in script
+giving the command's figure (4.96% in run top-33) when it runs in the
+command's analysis. The project lists the item as a fault of the command, and it stays
 open in the project's list of open items.
 
 ``make drop-check`` stands in for that analysis. It runs the router's own
@@ -689,46 +691,46 @@ Known limitations
    * - The top is not signed off. Its sign-off run is open on the static
        drop alone, and the lane is signed off
      - Top SIGNOFF OPEN with 29 checks passed, lane SIGNOFF PASS
-     - runs top-42 and lane-19
+     - runs top-44 and lane-21
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to
        use there, and ``check/compare_SS.txt`` and ``compare_FF.txt`` list
        the port
-     - 5.29 ps more at SS (2.29 ps allowed) and 2.50 ps more at FF
-       (1.43 ps allowed)
-     - hand-off of run top-42
+     - 5.28 ps more at SS (2.34 ps allowed) and 2.49 ps more at FF
+       (1.46 ps allowed)
+     - hand-off of run top-44
    * - The port registers lie within the specification's 30 ps of their
-       mean clock arrival with little to spare at SS
-     - 26.9 ps at SS, 20.0 ps at TT, 18.7 ps at FF
-     - run top-42
+       mean clock arrival with little to spare at SS. The M8 straps added
+       after routing put 0.8 ps on it
+     - 27.7 ps at SS, 20.5 ps at TT, 19.2 ps at FF
+     - run top-44, run record ir-02
    * - The memories have a typical timing view only, so timing near them
        and all power figures are estimates
      - Derate of 10% on the memories
      - *Pauraque-SPF specification*, Memories
-   * - The drop stand-in leaves little margin at the staging memories. A
-       denser M8 and M9 mesh with wider M5 straps lowered it in trial runs,
-       but moved the placement, whose timing did not close in those runs
-     - 1.96% against 2.2%. The trials gave 1.19%
-     - run top-42, runs top-34 to top-39
+   * - The drop stand-in's worst node lies at the staging memories at the
+       west and east ends of the spine
+     - 1.49% against 2.2% (1.96% before the straps added after routing)
+     - run top-44, run record ir-02
    * - The physical checks are partial. The rule deck ran on a sample of
        windows. ASAP7 has no LVS deck, so the metal was traced to the cell
        pins without device extraction. The kit has no antenna rules. Run
        your own full checks on the merged GDS
      - DRC on 403 of 2,014 windows, clean
-     - run top-42
+     - run top-44
    * - Two control mutants of the top survive the sign-off mutant check.
        Mutant 91, a lost carry of a match counter, is caught by
        ``make sim-collector``. Mutant 109, a second take of lanes 0 and 1's
        BIST fail flags, is shown equal by reasoning only
      - 18 of 20 control mutants caught
-     - run top-42, run record mutants-01
+     - run top-44, run record mutants-01
    * - Scan capture, with ``test_mode`` at 1 and ``scan_en`` at 0, has no
        timing mode of its own, and the scan shift simulation holds both at
        1, so only the shift has been simulated
      -
-     - *Pauraque-SPF specification*, Clocking, and run top-42
+     - *Pauraque-SPF specification*, Clocking, and run top-44
    * - ``make signoff`` exits with an error, because the project's check of
        the shared drop budget takes the top's open sign-off figure
-     - 5.17% against 3%, and 2.16% with the stand-in's figure
-     - run top-42
+     - 4.36% against 3%, and 1.69% with the stand-in's figure
+     - run top-44

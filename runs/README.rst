@@ -140,6 +140,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-20, lane-21
+     - sign-off, SIGNOFF PASS (clean builds of commits 0a0b44d and f9471f0, release 1.1)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -363,6 +371,14 @@ Later runs, on the RTL with the gated output register:
      - 314
      - 0 judged
      - 194,887 die
+   * - top-43, top-44
+     - sign-off, SIGNOFF OPEN on the drop only (M8 and M9 straps added after routing; clean builds of commits 0a0b44d and f9471f0, release 1.1)
+     - +21.3
+     - 0
+     - +8.2
+     - 314
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -395,6 +411,14 @@ Later runs, on the RTL with the gated output register:
      - -
      - -
      - -
+   * - flat-05
+     - flat timing, static timer of the sign-off runs, layouts of top-43 and top-44
+     - +18.2 SS
+     - 0
+     - +8.2 FF
+     - -
+     - -
+     - -
 
 Runs top-34 to top-37 were trials of a denser grid and of the port
 registers within 30 ps, and none was kept, see
@@ -406,7 +430,13 @@ Runs top-38 to top-41 put the port registers within 30 ps
 (``top-38-to-41-port-registers.rst``; runs 39 and 40 were trials and were
 not signed off). Runs lane-19 and top-42 are the clean build of release 1.0
 (``release-1.0-clean-build.rst``), and its views are recorded in
-``handoff-01-release-views.rst``.
+``handoff-01-release-views.rst``. Run top-43 is the first clean build with
+the M8 and M9 straps added after routing, and ``ir-02-denser-mesh.rst``
+gives the drop before and after and counts the sign-off figure by hand
+again. Runs lane-21 and top-44 are the clean build of release 1.1
+(``release-1.1-clean-build.rst``), with its views in
+``handoff-02-release-views.rst``. The CI rehearsal with nine jobs a layout
+check is ``ci-01-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
@@ -423,4 +453,5 @@ and +6.6 ps hold, see ``flat-02-static-timer.rst``.
 On the layout of run top-33 flat timing passes in every mode and corner
 (+18.4 ps setup at SS, +6.6 ps hold at FF), see ``top-33-eco-inputs.rst``,
 and on that of run top-42 (+19.4 ps and +8.1 ps), see
-``release-1.0-clean-build.rst``.
+``release-1.0-clean-build.rst``, and on those of runs top-43 and top-44
+(+18.2 ps and +8.2 ps), see ``release-1.1-clean-build.rst``.
