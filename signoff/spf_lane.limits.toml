@@ -21,7 +21,7 @@ uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
 

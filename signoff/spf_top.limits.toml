@@ -22,13 +22,13 @@ uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.port]]
 name = ["scan_*", "test_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
