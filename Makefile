@@ -170,6 +170,8 @@ layout-check-top: final-top
 -include flow/lane/lane.mk
 -include flow/top/top.mk
 -include tb/collector.mk
+-include flow/eco1/eco1.mk
+-include tb/capture.mk
 
 # Lay out the top on the lane's abstract and timing views
 floorplan-top: views-lane

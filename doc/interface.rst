@@ -188,7 +188,7 @@ packet.
    * - 18 to 16
      - ``column`` (0 to 5)
    * - 24
-     - ``clear`` (counter read only)
+     - ``clear`` (``READ_COUNTERS`` and ``READ_STATUS`` only)
    * - 511 to 256
      - ``payload``
 
@@ -233,7 +233,7 @@ Other bits are ignored.
    * - 0x40
      - ``READ_STATUS``
      - yes
-     - Returns one status beat
+     - Returns one status beat; with ``clear`` = 1 the status fields ``malformed_slots`` and ``rejected_commands`` restart from 0 as the beat is queued (release 1.2 and later)
 
 A command with any other opcode, a ``STAGE_ACCEPT`` or ``STAGE_EDGE`` with
 ``column`` above 5, or a ``STAGE_BOUNDS`` with ``index`` of ``QUERIES`` or more
@@ -270,7 +270,8 @@ A readback is taken after the match beats of every tuple accepted before the
 command have been counted and queued, and no tuple is accepted until the
 packet has been queued. Counters therefore hold still while they are read,
 a read with ``clear`` is atomic, and the counts cover exactly the tuples
-accepted before the command. A readback packet leaves ``m_axis`` after the
+accepted before the command. The same holds for the two error counts of a
+status beat. A readback packet leaves ``m_axis`` after the
 match beats of all earlier tuple beats and before those of all later ones.
 
 The swap stall, the number of edges after H at which ``s_axis_tready`` is
@@ -331,6 +332,17 @@ of queries 4j to 4j+3, query 4j+i at bits 64i+47 to 64i. Bits 64i+63 to
 
 All status fields but ``queries`` are 0 after reset. ``bist_fail`` and ``bist_cycles`` are
 cleared when a BIST command starts.
+
+From release 1.2, a ``READ_STATUS`` with ``clear`` = 1 returns its status
+beat as with ``clear`` = 0, and ``malformed_slots`` and ``rejected_commands``
+then restart from 0 at the edge at which that beat enters the output queue.
+The beat reports exactly the malformed slots and rejected commands of the
+beats accepted before the command, a saturated count reading 65,535, and the
+next status beat reports exactly those of the beats accepted after it. A
+status read with ``clear`` = 0, the status beat of a ``BIST`` command (whatever
+its ``clear`` bit) and ``READ_COUNTERS`` leave both counts unchanged. In
+release 1.1 the ``clear`` bit of ``READ_STATUS`` is ignored, and only a reset
+clears the two counts.
 
 Match counters
 --------------
@@ -440,6 +452,8 @@ Resources shared by requests
      - Tuples accepted before the swap use the old set, tuples after it the new set, none a mixture
    * - Counter increment and ``READ_COUNTERS``
      - The counts cover exactly the tuples accepted before the command. With ``clear``, counts of later tuples start from 0
+   * - Error counts and ``READ_STATUS``
+     - The beat covers exactly the beats accepted before the command. With ``clear`` (release 1.2 and later), counts of later beats start from 0
    * - ``BIST`` and tuples
      - Tuples accepted before the command are filtered and counted with the old set. Tuples accepted after it match nothing until the next swap
    * - ``BIST`` and staging

@@ -1,0 +1,88 @@
+# Functional ECO 1 of the top: status read with clear
+
+ECO1_BUILD := $(CURDIR)/build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := $(sort $(wildcard eco/01_status_clear/*.patch))
+ECO1_COPIED := rtl model tb sim
+
+# Copy the sources and apply the change
+# The frozen sources stay as they are, and the patched copy is what the ECO's synthesis, bench and sign-off read.
+ECO1_SRC_STAMP := $(ECO1_SRC)/patched.sha256
+ECO1_SRC_INPUTS = $(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES)
+ECO1_SRC_COMMAND = rm -rf $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED)) && mkdir -p $(ECO1_SRC) && cp -r $(ECO1_COPIED) $(ECO1_SRC)/ && \
+  for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO1_SRC_STAMP)
+
+$(ECO1_SRC_STAMP): FORCE
+	$(call run_stage,patch,$(ECO1_SRC_INPUTS),$(ECO1_SRC_COMMAND))
+
+# Synthesize the changed top
+# The options are those of the frozen top, with the lane as a black box.
+ECO1_SYNTH := $(ECO1_BUILD)/synth
+ECO1_NETLIST := $(ECO1_SYNTH)/spf_top.v
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
+ECO1_SYNTH_STAMP := $(ECO1_SYNTH)/synth.sha256
+ECO1_SYNTH_COMMAND = $(SYNTH_RUN) -top spf_top -out $(ECO1_SYNTH) -sdc $(TOP_SDC) -blackbox spf_lane \
+  -block_lib "$(LANE_TIMING_VIEW)" -block_lef "$(LANE_ABSTRACT)" -files "$(ECO1_RTL)"
+
+.PHONY: eco1-synth eco1-cones eco1-layout eco1-final eco1
+
+eco1-synth: $(ECO1_SYNTH_STAMP)
+
+$(ECO1_SYNTH_STAMP): FORCE eco1-src views-lane
+	$(call run_stage,synth,$(ECO1_SRC_STAMP) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_TIMING_VIEW) $(LANE_ABSTRACT),$(ECO1_SYNTH_COMMAND))
+
+# Find the changed cones against the routed netlist
+# The sinks that the change reaches are listed with it. Others whose function
+# differs by simulation of the two netlists are found and added, and the
+# equivalence proofs of the result show that none was missed.
+ECO1_CONES := $(ECO1_BUILD)/cones
+ECO1_EDITS := $(ECO1_CONES)/edits.tcl
+ECO1_SINKS := eco/01_status_clear/sinks.txt
+ECO1_CELL_LIBS = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
+ECO1_CONES_STAMP := $(ECO1_CONES)/cones.sha256
+ECO1_CONES_COMMAND = python3 scripts/eco_cones.py --top spf_top --new $(ECO1_NETLIST) --layout $(TOP_RESULTS)/6_final.v \
+  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram7_64x256.lef $(LANE_VIEWS)/spf_lane.lef \
+  --lib $(ECO1_CELL_LIBS) --ignore 'scan_out*' 'u_lane*/scan_in*' --sinks $$(grep -v '^\#' $(ECO1_SINKS)) \
+  --prefix eco1 --out $(ECO1_EDITS) --report $(ECO1_CONES)/cones.txt
+
+eco1-cones: $(ECO1_CONES_STAMP)
+
+$(ECO1_CONES_STAMP): FORCE eco1-synth final-top
+	$(call run_stage,cones,$(ECO1_NETLIST) $(TOP_RESULTS)/6_final.v $(ECO1_SINKS) scripts/eco_cones.py,$(ECO1_CONES_COMMAND))
+
+# Lay out the change on the frozen top's routed database
+# The frozen database is copied in and the ECO writes the filled database that
+# the stock flow's final stage reads, so the final report, the added straps
+# and the GDS merge run as for the frozen top.
+ECO1_WORK := $(ECO1_BUILD)/flow
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/spf_top/base
+ECO1_THREADS ?= 8
+ECO1_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(ECO1_WORK) $(ORFS_ARGS) NUM_CORES=$(ECO1_THREADS) \
+  TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+ECO1_LAYOUT_STAMP := $(ECO1_RESULTS)/eco.sha256
+ECO1_LAYOUT_COMMAND = mkdir -p $(ECO1_RESULTS) && \
+  cp $(TOP_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_0_frozen.odb && cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_0_frozen.sdc && \
+  $(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_EDITS=$(ECO1_EDITS) ECO_SETTINGS=$(PNR_ECO_SETTINGS) && \
+  cp $(ECO1_RESULTS)/6_0_frozen.sdc $(ECO1_RESULTS)/6_1_fill.sdc && cp $(ECO1_RESULTS)/6_0_frozen.sdc $(ECO1_RESULTS)/5_route.sdc
+
+eco1-layout: $(ECO1_LAYOUT_STAMP)
+
+$(ECO1_LAYOUT_STAMP): FORCE eco1-cones
+	$(call run_stage,eco,$(TOP_RESULTS)/6_1_fill.odb $(ECO1_EDITS) flow/eco1/eco.tcl $(PNR_ECO_SETTINGS) $(TOP_SDC) $(TOP_CONFIG),$(ECO1_LAYOUT_COMMAND))
+
+# Write the final database, netlist, parasitics and GDS of the changed top
+ECO1_FINAL_STAMP := $(ECO1_RESULTS)/final.sha256
+ECO1_FINAL_COMMAND = $(ECO1_FLOW) do-6_final.sdc do-6_report do-gds && \
+  python3 scripts/check_via_names.py --top $(ECO1_RESULTS)/6_final.def --block $(LANE_DEF)
+
+eco1-final: $(ECO1_FINAL_STAMP)
+
+$(ECO1_FINAL_STAMP): FORCE eco1-layout
+	$(call run_stage,final,$(ECO1_RESULTS)/6_1_fill.odb flow/top/final_report.tcl flow/top/mesh.tcl flow/top/bumps.tcl $(TOP_CONFIG) $(LANE_GDS),$(ECO1_FINAL_COMMAND))
+
+eco1: eco1-final
