@@ -25,6 +25,10 @@ name = "shift"
 sdc = ["constraints/spf_lane.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/spf_lane_capture.sdc"]
+
 # Lane port budgets: the top keeps 65% of the period outside the lane, 50% at the test ports
 [[timing.port]]
 name = ["rst_n", "tuple_*", "cfg_*", "bist_*", "match_*"]

@@ -25,6 +25,10 @@ name = "shift"
 sdc = ["constraints/spf_top.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/spf_top_capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
