@@ -49,7 +49,8 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top
+CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top \
+  check-eco1-function layout-check-eco1
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
@@ -127,10 +128,15 @@ sim-lane: $(SIM_LANE_STAMP)
 	$(call bench_runs,$(SIM_LANE_BUILD)/obj/spf_lane_tb,$(LANE_BENCH_PLUSARGS),$(SIM_LANE_BUILD))
 
 # Run the four-state bench
-# No control output may be unknown from the first edge after reset.
+# No control output may be unknown from the first edge after reset. XCHECK_SOURCES names the folder of the RTL that
+# the file list reads, so the same bench runs on a patched copy.
+XCHECK_SOURCES ?= .
+XCHECK_LOG ?= $(SIM_BUILD)/xcheck.log
+
 xcheck:
-	@mkdir -p $(SIM_BUILD)
-	$(call sim4_run,spf_xcheck_tb,1,-f tb/xcheck.f) 2>&1 | tee $(SIM_BUILD)/xcheck.log
+	@mkdir -p $(dir $(XCHECK_LOG))
+	sed 's|^rtl/|$(XCHECK_SOURCES)/rtl/|' tb/xcheck.f > $(XCHECK_LOG:.log=.f)
+	$(call sim4_run,spf_xcheck_tb,1,-f $(XCHECK_LOG:.log=.f)) 2>&1 | tee $(XCHECK_LOG)
 
 # Check constraints and taps before routing
 # Each level is checked on the DEF of its placement.
@@ -207,22 +213,26 @@ check-floorplan-top: place-top
 # Sign off every level, then run the project's own checks
 # Each level is judged whole, the lane first because the top's levels check reads its verdict. A failure stops nothing here: every check runs, and the target fails at the end if any did.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
-FLAT_MODES := func bist shift
+FLAT_MODES := func bist shift capture
 FLAT_CORNERS := SS FF
+TOP_CAPTURE_SDC := $(CURDIR)/constraints/spf_top_capture.sdc
 
 .PHONY: signoff flat-timing check-targets
 
 signoff:
 	@failed=0; \
-	$(MAKE) final-lane views-lane final-top || failed=1; \
+	$(MAKE) final-lane views-lane final-top eco1 || failed=1; \
 	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
 	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
+	$(SIGNOFF) run signoff/spf_top_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_eco1 || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) check-targets || failed=1; \
 	$(MAKE) drop-check || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) scan-shift || failed=1; \
+	$(MAKE) scan-capture || failed=1; \
+	$(MAKE) eco1-checks || failed=1; \
 	test $$failed -eq 0
 
 # Time the top flat over all four lane placements
@@ -230,28 +240,32 @@ signoff:
 # The router's own timer left out the reconvergence credit on port paths counted from a register's clock pin, so it is not used here.
 FLAT_STA ?= sta -no_splash -exit
 
+FLAT_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
+FLAT_WORK ?= $(SIGNOFF_RUNS)/flat
+
 flat-timing:
-	@mkdir -p $(SIGNOFF_RUNS)/flat
+	@mkdir -p $(FLAT_WORK)
 	@for mode in $(FLAT_MODES); do \
+	  sdc=$(TOP_SDC); [ $$mode != capture ] || sdc=$(TOP_CAPTURE_SDC); \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_TOP=$(SIGNOFF_RUNS)/spf_top FLAT_LANE=$(SIGNOFF_RUNS)/spf_lane FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    FLAT_SDC=$(TOP_SDC) FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
-	      $(FLAT_STA) scripts/flat_timing.tcl > $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log 2>&1 & \
+	    FLAT_TOP=$(FLAT_TOP_RUN) FLAT_LANE=$(SIGNOFF_RUNS)/spf_lane FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode-$$corner.log 2>&1 & \
 	  done; \
 	done; \
 	wait
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    grep '^flat_timing: ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log | tail -n 2; \
-	    grep -q '^flat_timing: pass ' $(SIGNOFF_RUNS)/flat/$$mode-$$corner.log || failed=1; \
+	    grep '^flat_timing: ' $(FLAT_WORK)/$$mode-$$corner.log | tail -n 2; \
+	    grep -q '^flat_timing: pass ' $(FLAT_WORK)/$$mode-$$corner.log || failed=1; \
 	  done; \
 	done; \
 	test $$failed -eq 0
 
 # Shift a pattern through all 76 chains of the routed netlists
 # The kit ships RVT models only, so the LVT and SLVT cells are derived from them into the build folder.
-SCAN_BUILD := $(CURDIR)/build/sim/scan
+SCAN_BUILD ?= $(CURDIR)/build/sim/scan
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -302,9 +316,11 @@ picture-top:
 	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(TOP_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
 	  --lane-lef $(LANE_VIEWS)/spf_lane.lef --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --out $(CURDIR)/doc/images/top.png
 
-# Check the shared IR budget and the SLVT share
+# Check the shared IR budget, the port register window and the SLVT share
+CHECK_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
+
 check-targets:
-	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top
+	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(CHECK_TOP_RUN)
 
 # Stand-in for the top's drop with each lane's current taken over its pins
 # Sign-off takes each lane's current at the middle of its M6 pin shapes; this
@@ -312,12 +328,13 @@ check-targets:
 DROP_LIMIT_PCT ?= 2.2
 DROP_WORK = $(SIGNOFF_RUNS)/drop
 DROP_DEF = $(TOP_RESULTS)/6_final.def
+DROP_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
 
 .PHONY: drop-check
 
 drop-check:
 	@mkdir -p $(DROP_WORK)
-	@powers=$$(python3 scripts/drop_powers.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(SIGNOFF_RUNS)/spf_top) || exit 1; \
+	@powers=$$(python3 scripts/drop_powers.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(DROP_TOP_RUN)) || exit 1; \
 	env $$powers DROP_RC=$(PLATFORM_DIR)/setRC.tcl DROP_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  DROP_LEFS="$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram7_64x256.lef" \
 	  DROP_LANE_LEF=$(LANE_VIEWS)/spf_lane.lef DROP_DEF=$(DROP_DEF) DROP_WORK=$(DROP_WORK) \
@@ -355,9 +372,17 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=line $(CI_TARGETS)
 
 # Hand-off views for chip integration
-# Each part builds its own folders under build/handoff after the sign-off runs.
+# Each part builds its own folders under build/handoff after the sign-off runs. The top that is handed over is the
+# ECO top of release 1.2, with its layout, sign-off run, flat timing, drop stand-in and patched sources.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_PARTS :=
+HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RESULTS)/6_final.v
+HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top_eco1
+HANDOFF_FLAT ?= $(SIGNOFF_RUNS)/flat-eco1
+HANDOFF_DROP ?= $(SIGNOFF_RUNS)/drop-eco1
+HANDOFF_TOP_SRC ?= $(ECO1_SRC)
+HANDOFF_TOP_DESIGN ?= designs/spf_top_eco1.json
 -include scripts/handoff/views.mk
 -include scripts/handoff/maps.mk
 -include scripts/handoff/bist.mk

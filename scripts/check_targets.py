@@ -8,6 +8,8 @@ import sys
 
 IR_LIMIT_PCT = 3.0
 SLVT_LIMIT_PCT = 25.0
+PORT_WINDOW_PS = 30.0
+PORT_CORNERS = ("SS", "TT", "FF")
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.MULTILINE)
 
 
@@ -38,6 +40,25 @@ def rail_drops(report, path):
     if not drops:
         raise ValueError(f"{path}: the ir check has no drop items")
     return drops
+
+
+def port_windows(report, path):
+    # Read the spread of the port registers' clock arrivals in func at each corner
+    if "clocks" not in report["checks"]:
+        raise ValueError(f"{path} has no clocks check")
+    windows = {}
+    for item in report["checks"]["clocks"].get("items", []):
+        match = re.match(r"port_skew/func/(\w+)/clk$", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"\s*([0-9.]+) ns .*?, mean ([0-9.]+);", item.get("text", ""))
+        if not value:
+            raise ValueError(f"{path}: port skew at {match.group(1)} not understood: {item.get('text')}")
+        windows[match.group(1)] = (1000.0 * float(value.group(1)), 1000.0 * float(value.group(2)))
+    missing = [corner for corner in PORT_CORNERS if corner not in windows]
+    if missing:
+        raise ValueError(f"{path}: no port skew at {', '.join(missing)}")
+    return windows
 
 
 def vt_share(netlist):
@@ -78,6 +99,25 @@ def main():
         total = lane_drops[rail] + top_drops[rail]
         line = f"ir {rail}: lane {lane_drops[rail]:.3f}% + top {top_drops[rail]:.3f}% = {total:.3f}%, limit {IR_LIMIT_PCT}%"
         if total <= IR_LIMIT_PCT:
+            print(f"check_targets: pass {line}")
+        else:
+            failures += fail(line)
+
+    # Check the port register window of the top
+    # The specification gives the top's port registers 30 ps from their mean
+    # clock arrival at every corner, inside the 5% of the period that
+    # sign-off allows.
+    try:
+        windows = port_windows(read_report(f"{args.top}/report.json"), args.top)
+    except (OSError, ValueError) as error:
+        windows = {}
+        failures += fail(f"port window: {error}")
+        checks += 1
+    for corner in sorted(windows):
+        checks += 1
+        spread, mean = windows[corner]
+        line = f"port window {corner}: {spread:.1f} ps from the mean of {mean:.1f} ps, limit {PORT_WINDOW_PS:.0f} ps"
+        if spread <= PORT_WINDOW_PS:
             print(f"check_targets: pass {line}")
         else:
             failures += fail(line)

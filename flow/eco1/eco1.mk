@@ -86,3 +86,43 @@ $(ECO1_FINAL_STAMP): FORCE eco1-layout
 	$(call run_stage,final,$(ECO1_RESULTS)/6_1_fill.odb flow/top/final_report.tcl flow/top/mesh.tcl flow/top/bumps.tcl $(TOP_CONFIG) $(LANE_GDS),$(ECO1_FINAL_COMMAND))
 
 eco1: eco1-final
+
+# Run the project's own checks on the ECO top
+# Each reads the ECO top's sign-off run, netlists and layout in place of the frozen top's, into folders of its own.
+ECO1_RUN = $(SIGNOFF_RUNS)/spf_top_eco1
+
+.PHONY: eco1-checks
+
+eco1-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(ECO1_RUN) FLAT_WORK=$(SIGNOFF_RUNS)/flat-eco1 || failed=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_TOP_RUN=$(ECO1_RUN) || failed=1; \
+	$(MAKE) --no-print-directory drop-check DROP_TOP_RUN=$(ECO1_RUN) DROP_DEF=$(ECO1_RESULTS)/6_final.def \
+	  DROP_WORK=$(SIGNOFF_RUNS)/drop-eco1 || failed=1; \
+	$(call check_floorplan,top,$(ECO1_RESULTS)/6_final.def,$(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef \
+	  $(LANE_VIEWS)/spf_lane.lef,flow/top/config.mk,$(TOP_BUILD)/scan/spf_top_scan_map.tsv) || failed=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(ECO1_SRC) XCHECK_LOG=$(SIM_BUILD)/eco1/xcheck.log || failed=1; \
+	$(MAKE) --no-print-directory scan-shift TOP_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_BUILD=$(SIM_BUILD)/eco1/scan || failed=1; \
+	$(MAKE) --no-print-directory scan-capture CAPTURE_TOP_ROUTED=$(ECO1_RESULTS)/6_final.v CAPTURE_TOP_SYNTH=$(ECO1_NETLIST) \
+	  CAPTURE_MACROS="$(wildcard $(ECO1_SRC)/sim/macros/*.sv)" CAPTURE_BUILD=$(SIM_BUILD)/eco1/capture || failed=1; \
+	$(MAKE) --no-print-directory eco1-layers || failed=1; \
+	test $$failed -eq 0
+
+# Check the ECO in CI
+# The patched bench runs on the patched RTL, and the ECO top gets the layout checks of the frozen top, its
+# equivalence with the patched synthesis, and the frozen check.
+.PHONY: check-eco1-function layout-check-eco1
+
+check-eco1-function: eco1-src
+	$(SIGNOFF) run signoff/spf_top_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_CI)/eco1-function
+
+layout-check-eco1: eco1
+	$(SIGNOFF) run signoff/spf_top_eco1.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen \
+	  --out $(SIGNOFF_CI)/eco1-layout
+
+# Report the layers and cells that the ECO changed against the frozen top
+.PHONY: eco1-layers
+
+eco1-layers:
+	python3 scripts/def_layers.py --before $(TOP_RESULTS)/6_final.def --after $(ECO1_RESULTS)/6_final.def \
+	  | tee $(ECO1_BUILD)/layers.txt

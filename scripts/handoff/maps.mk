@@ -23,7 +23,7 @@ handoff-maps: handoff-sdc handoff-scan handoff-timing handoff-ir
 maps_sdc = @failed=0; \
   for mode in $(MAPS_MODES); do \
     python3 scripts/handoff/sdc_handoff.py --design $(1) --mode $$mode --source constraints/$(1).sdc \
-      --netlist $(2) --spef $(SIGNOFF_RUNS)/$(1)/parasitics/SS.spef --libs $(3) --sta "$(MAPS_STA)" \
+      --netlist $(2) --spef $(4)/parasitics/SS.spef --libs $(3) --sta "$(MAPS_STA)" \
       --out $(HANDOFF)/$(1)/sdc/$(1)_$$mode.sdc --work $(HANDOFF)/$(1)/sdc/logs || failed=1; \
   done; \
   test $$failed -eq 0
@@ -31,16 +31,16 @@ maps_sdc = @failed=0; \
 handoff-sdc: handoff-sdc-lane handoff-sdc-top
 
 handoff-sdc-lane:
-	$(call maps_sdc,spf_lane,$(LANE_FINAL_NETLIST),$(MAPS_LANE_LIBS))
+	$(call maps_sdc,spf_lane,$(LANE_FINAL_NETLIST),$(MAPS_LANE_LIBS),$(SIGNOFF_RUNS)/spf_lane)
 
 # The top reads each lane by the lane's slow timing view, as its sign-off run does.
 handoff-sdc-top:
-	$(call maps_sdc,spf_top,$(TOP_FINAL_NETLIST),$(MAPS_TOP_LIBS) $(LANE_VIEWS)/spf_lane_SS.lib)
+	$(call maps_sdc,spf_top,$(HANDOFF_TOP_NETLIST),$(MAPS_TOP_LIBS) $(LANE_VIEWS)/spf_lane_SS.lib,$(HANDOFF_TOP_RUN))
 
 # Trace the 76 chains through the routed netlists
 # The maps that stitching wrote serve only as a cross-check.
 handoff-scan:
-	@python3 scripts/handoff/scan_map.py --top-netlist $(TOP_FINAL_NETLIST) --lane-netlist $(LANE_FINAL_NETLIST) \
+	@python3 scripts/handoff/scan_map.py --top-netlist $(HANDOFF_TOP_NETLIST) --lane-netlist $(LANE_FINAL_NETLIST) \
 	  --libs $(MAPS_TOP_LIBS) --top-build-map $(TOP_BUILD)/scan/spf_top_scan_map.tsv \
 	  --lane-build-map $(LANE_BUILD)/scan/spf_lane_scan_map.tsv \
 	  --out $(SCAN_MAP_OUT) --lane-out $(HANDOFF)/spf_lane/scan/spf_lane_scan_map.tsv
@@ -56,12 +56,12 @@ scan-map-doc: handoff-scan
 handoff-timing:
 	@python3 scripts/handoff/report_timing.py --design spf_lane --run $(SIGNOFF_RUNS)/spf_lane \
 	  --out $(HANDOFF)/spf_lane/reports/timing.rst
-	@python3 scripts/handoff/report_timing.py --design spf_top --run $(SIGNOFF_RUNS)/spf_top --flat $(SIGNOFF_RUNS)/flat \
+	@python3 scripts/handoff/report_timing.py --design spf_top --run $(HANDOFF_TOP_RUN) --flat $(HANDOFF_FLAT) \
 	  --out $(HANDOFF)/spf_top/reports/timing.rst
 
 # Summarize the static drop of both levels and of the drop stand-in
 handoff-ir:
 	@python3 scripts/handoff/report_ir.py --design spf_lane --run $(SIGNOFF_RUNS)/spf_lane \
 	  --out $(HANDOFF)/spf_lane/reports/ir.rst
-	@python3 scripts/handoff/report_ir.py --design spf_top --run $(SIGNOFF_RUNS)/spf_top --drop $(DROP_WORK) \
+	@python3 scripts/handoff/report_ir.py --design spf_top --run $(HANDOFF_TOP_RUN) --drop $(HANDOFF_DROP) \
 	  --out $(HANDOFF)/spf_top/reports/ir.rst
