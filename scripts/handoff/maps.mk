@@ -1,6 +1,6 @@
 # Stand-alone SDC, scan map, timing and IR summaries
 
-MAPS_MODES := func bist shift
+MAPS_MODES := func bist shift capture
 MAPS_STA ?= sta -no_splash -exit
 MAPS_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 MAPS_CELL_LIBS = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
@@ -22,7 +22,8 @@ handoff-maps: handoff-sdc handoff-scan handoff-timing handoff-ir
 # Every mode runs, and the target fails at the end if any did.
 maps_sdc = @failed=0; \
   for mode in $(MAPS_MODES); do \
-    python3 scripts/handoff/sdc_handoff.py --design $(1) --mode $$mode --source constraints/$(1).sdc \
+    source=constraints/$(1).sdc; [ $$mode != capture ] || source=constraints/$(1)_capture.sdc; \
+    python3 scripts/handoff/sdc_handoff.py --design $(1) --mode $$mode --source $$source \
       --netlist $(2) --spef $(4)/parasitics/SS.spef --libs $(3) --sta "$(MAPS_STA)" \
       --out $(HANDOFF)/$(1)/sdc/$(1)_$$mode.sdc --work $(HANDOFF)/$(1)/sdc/logs || failed=1; \
   done; \

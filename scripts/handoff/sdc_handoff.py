@@ -54,6 +54,16 @@ def read_calls(path):
                       "names": set(names.split()), "used": False})
     if not calls:
         raise HandoffError(f"{path} records no exception or derate")
+
+    # Mark a case value that a later call sets anew on the same objects
+    # The capture constraints read the shift ones and hold scan_en at 0 in place of 1.
+    for index, call in enumerate(calls):
+        if call["command"] != "set_case_analysis":
+            continue
+        for later in calls[index + 1:]:
+            if later["command"] == "set_case_analysis" and call["names"] and call["names"] <= later["names"]:
+                call["used"] = True
+                break
     return calls
 
 
