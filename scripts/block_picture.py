@@ -17,7 +17,7 @@ SKIPPED_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MEMORY_CELLS = re.compile(r"^fakeram")
 
 # Picture layers
-DIE, LANE, MEMORY, CELLS, LABELS, TAGS = range(1, 7)
+DIE, LANE, MEMORY, CELLS, LABELS, TAGS, MARKED = range(1, 8)
 
 # Draw the layers in this order, as the view draws each layer over those listed before it.
 STYLES = {
@@ -27,7 +27,11 @@ STYLES = {
     DIE: {"fill": None, "frame": 0x000000, "width": 2},
     TAGS: {"fill": 0xffffff, "frame": 0x404040, "width": 1},
     LABELS: {"fill": None, "frame": 0x1a1a1a, "width": 1},
+    MARKED: {"fill": 0xd62728, "frame": 0x7a0000, "width": 1},
 }
+
+# Margin around a marked cell in um, so that a single cell shows at the die's scale
+MARK_MARGIN = 1.5
 
 # Label size in um, and the width of a character in the view's sans-serif stroke font as a share of it
 LABEL_SIZE = 14.0
@@ -145,6 +149,22 @@ def lane_instances(top):
     return sorted(lanes)
 
 
+def component_names(path):
+    # Read the component names of a DEF
+    names = set()
+    inside = False
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                names.add(words[1].replace("\\", ""))
+    return names
+
+
 def draw(picture, width, path):
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -183,6 +203,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="tech LEF first, then cell and memory LEFs")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--mark-new", help="DEF of an earlier layout: cells that it lacks are drawn in red")
     args = parser.parse_args()
     args.lef = [os.path.abspath(path) for path in args.lef]
     args.lane_lef = os.path.abspath(args.lane_lef)
@@ -247,6 +268,21 @@ def main():
            + f", {spine_memories} in the spine")
     if min(lane_memories.values()) == 0:
         return fail(f"a lane shows no memories, so the layout of {LANE_CELL} was not taken")
+
+    # Find the cells that the earlier layout lacks
+    if args.mark_new:
+        earlier = component_names(args.mark_new)
+        if not earlier:
+            return fail(f"{args.mark_new} lists no components")
+        margin = int(MARK_MARGIN / layout.dbu)
+        regions[MARKED] = kdb.Region()
+        for instance in top.each_inst():
+            name = str(instance.property("name") or "").replace("\\", "")
+            if name and name not in earlier and not SKIPPED_CELLS.match(base_name(instance.cell)):
+                regions[MARKED].insert(instance.bbox().enlarged(margin, margin))
+        report(f"{regions[MARKED].count()} cells not in {args.mark_new}")
+        if regions[MARKED].count() == 0:
+            return fail(f"no cell of {args.top_def} is new against {args.mark_new}")
 
     # Build the picture layout
     picture = kdb.Layout()

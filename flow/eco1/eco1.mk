@@ -126,3 +126,11 @@ layout-check-eco1: eco1
 eco1-layers:
 	python3 scripts/def_layers.py --before $(TOP_RESULTS)/6_final.def --after $(ECO1_RESULTS)/6_final.def \
 	  | tee $(ECO1_BUILD)/layers.txt
+
+# Draw the ECO top with the cells that the frozen top lacks in red
+.PHONY: picture-eco1
+
+picture-eco1:
+	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(ECO1_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+	  --lane-lef $(LANE_VIEWS)/spf_lane.lef --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef \
+	  --mark-new $(TOP_RESULTS)/6_final.def --out $(CURDIR)/doc/images/eco1.png
