@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
 changed architecture. Rows C1 to C12 are faults found while the layout was
-closed for sign-off. All faults were fixed except R9, C1, C11 and C12. The last column says
+closed for sign-off, and C13 a fault found in use of release 1.1. All faults
+were fixed except R9, C1 and C12. The last column says
 which covering runs have passed and which are still to be made.
 
 .. list-table::
@@ -130,10 +131,15 @@ which covering runs have passed and which are still to be made.
    * - C11
      - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) is timed in no sign-off mode, and the scan shift simulation holds both at 1, so capture is neither timed nor simulated.
      - medium
-     - Not fixed. Listed in the integration notes as a limitation.
-     - none
+     - A ``capture`` mode at both levels (the shift clock with ``scan_en`` at 0 and ``test_mode`` at 1) is timed at SS and FF, and ``make scan-capture`` loads every chain of the routed netlists, applies one capture edge and compares each flip-flop with the synthesized netlists.
+     - sign-off timing of the capture mode at both levels and at the ECO top, passing; flat timing in capture; ``make scan-capture`` on the routed netlists, 62,778 flip-flops with no mismatch (run record capture-01)
    * - C12
      - The straps added on M8 lie over the top's M7 wires, the clock's among them. With them the mean clock arrival at the port registers rose from 366.8 to 374.0 ps at SS, the latest port register went from 26.9 to 27.7 ps after the mean against 30 ps, and flat setup at SS from +19.4 to +18.2 ps.
      - low
      - Not fixed: the drop stand-in gains 0.47 points of the top's 2.2% for 0.8 ps of the 30 ps. The latest register sits behind the output gate that the ECO may not move (C9); sign-off setup stays +21.3 ps and hold went to +8.2 ps.
      - sign-off clocks and slack, run top-43
+   * - C13
+     - ``malformed_slots`` and ``rejected_commands`` saturate at 65,535 and only a reset clears them. A reset also clears the active and staging query sets, so software that watches a long scan cannot see new errors once a counter has saturated, nor count the errors of one table.
+     - medium
+     - Functional ECO 1 (release 1.2): a ``READ_STATUS`` with ``clear`` at 1 returns the counts and restarts both from 0 (see the specification, Functional ECOs).
+     - bench run ``readback,status_clear`` on the patched RTL, passing, and failing on the frozen RTL; sign-off of ``spf_top_eco1`` with its equivalence, RTL and frozen checks, passing (runs eco1-01 to eco1-12)

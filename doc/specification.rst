@@ -410,6 +410,16 @@ scan flip-flops after the floorplan, and the chains are stitched by location
 after a first global placement. The top forces ``scan_out`` low while
 ``test_mode`` is 0.
 
+A test pattern loads the chains in ``shift`` (``scan_en`` and ``test_mode``
+at 1), applies one capture edge with ``scan_en`` at 0 and ``test_mode`` at 1,
+and unloads the chains. Capture runs on the shift clock of 10 ns. Every scan
+flip-flop then takes its functional input, and a flip-flop behind a clock gate
+captures only where the gate's functional enable is 1, because the gate's
+test enable is ``scan_en``. Both levels time capture in the ``capture`` mode
+(``constraints/spf_lane_capture.sdc`` and ``constraints/spf_top_capture.sdc``,
+which read the shift constraints and hold ``scan_en`` at 0), and
+``make scan-capture`` simulates it on the routed netlists.
+
 Clocking
 --------
 
@@ -884,3 +894,33 @@ Changes after the freeze:
        ``u_lane3`` (see Query-set swap)
      - Sign-off of top run 17: setup -42.3 ps on the swap bus to the far lane
        pins
+
+Functional ECOs
+---------------
+
+Release 1.1 (commit f9471f0) is the frozen design. A functional change after
+it is made as an ECO: its RTL, model and testbench changes are patches under
+``eco/``, which ``make`` applies to a copy of the sources in ``build/``, so
+the frozen sources and the release 1.1 database still rebuild unchanged. The
+patched RTL is synthesized as the frozen top was, and ``flow/eco1`` takes the
+changed logic cones into the frozen top's routed database. The lanes are not
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - ECO
+     - Release
+     - Change
+     - Reason
+   * - 1 (``eco/01_status_clear``)
+     - 1.2
+     - ``READ_STATUS`` with ``clear`` at 1 restarts ``malformed_slots`` and
+       ``rejected_commands`` from 0 as its status beat is queued (see
+       *Pauraque-SPF interface*, Readback packets). The collector keeps the
+       read's clear in ``readback_clear`` and pulses ``status_clear`` with the
+       beat; both counters take it as a synchronous clear. No flip-flop is
+       added.
+     - Review row C13: both counters saturate at 65,535 and only a reset,
+       which also clears the query sets, starts them again
