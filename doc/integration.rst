@@ -11,6 +11,29 @@ with BIST collars and 76 scan chains. The port behaviour is given in
 specification*. Each figure in this guide names the run that measured it,
 and *Runs* lists every run with its record.
 
+Release 1.2
+-----------
+
+Release 1.2 hands over the top of release 1.1 with functional ECO 1 laid
+onto its routed layout (run eco1-13). For you it changes three things:
+
+* A ``READ_STATUS`` command with ``clear`` (bit 24) at 1 restarts the status
+  fields ``malformed_slots`` and ``rejected_commands`` from 0 as its status
+  beat is queued. Software that watches a long scan can read and clear the
+  error counts without a reset. With ``clear`` at 0 nothing changes
+  (*Pauraque-SPF interface*, Readback packets).
+* Scan capture has a constraint mode of its own, ``capture``, and the
+  hand-off writes its stand-alone SDC (see Scan).
+* The GDS, netlist, SPEF, LEF and Liberty views are those of the ECO top.
+
+The ECO moved no cell, clock buffer, pin or supply shape of the frozen top:
+it added 102 cells, removed 11, swapped 29 to SLVT in place and rerouted
+211 nets on M1 to M7. Pins, LEF outline, bumps, clock tree and the supply
+grid are those of release 1.1. A figure that names run top-44 is that of
+the frozen top of release 1.1. The figures that name run eco1-13 or run
+record handoff-03 were measured on the ECO top; the others rest on the
+ECO's frozen check and were not measured again.
+
 Views
 -----
 
@@ -38,8 +61,8 @@ The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
 and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
 holds the four lanes, so you need the lane folder only when you time or
 check the block flat. The figures that this guide takes from the hand-off
-come from the views of the layouts of runs lane-21 and top-44, the clean
-build of release 1.1 (commit f9471f0).
+come from the views of the layouts of runs lane-22 and eco1-13, the clean
+build of release 1.2 (commit 57cef8f), unless they name another run.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +86,8 @@ build of release 1.1 (commit f9471f0).
      - Port budgets as the constraints give them, in a table and as SDC for
        the ``func`` and ``shift`` modes. The top's table adds the mean clock
        arrival at each corner
-   * - ``sdc/NAME_func.sdc``, ``sdc/NAME_bist.sdc``, ``sdc/NAME_shift.sdc``
+   * - ``sdc/NAME_func.sdc``, ``sdc/NAME_bist.sdc``, ``sdc/NAME_shift.sdc``,
+       ``sdc/NAME_capture.sdc``
      - Stand-alone constraints of the routed layout in each mode, with the
        reason of each exception and derate
    * - ``scan/NAME_scan_map.tsv``
@@ -435,7 +459,10 @@ enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
 #. Set ``test_mode`` to 1. The chain outputs stay low while it is 0.
 #. Set ``scan_en`` to 1 and shift. Chain i runs from ``scan_in[i]`` to
    ``scan_out[i]``.
-#. Set ``scan_en`` to 0 for the capture edges, then shift again.
+#. Set ``scan_en`` to 0 for the capture edges, then shift again. The
+   ``capture`` mode of the constraints times the capture edge at 10 ns with
+   ``test_mode`` at 1 and ``scan_en`` at 0. A flip-flop behind a clock gate
+   captures only where the gate's functional enable is 1.
 #. After the test, set ``test_mode`` and ``scan_en`` to 0, reset the block,
    and load and swap a query set as after power-up.
 
@@ -460,8 +487,10 @@ enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
 lane, length, first and last flip-flop, count of inversions and parity. A
 chain of odd parity returns the complement of the bits shifted in. The
 longest chain sets the shift count of a full load at 895 edges. The map was
-traced from the routed netlists, and the scan shift simulation of run top-44
-shifted all 76 chains as it states.
+traced from the routed netlists, and the scan shift simulation of run eco1-13
+shifted all 76 chains as it states. Its scan capture simulation loaded every
+chain, applied one capture edge and matched all 62,778 flip-flops of the
+routed netlists against the synthesized ones (run record capture-01).
 
 Power
 -----
@@ -690,8 +719,8 @@ Known limitations
      - Source
    * - The top is not signed off. Its sign-off run is open on the static
        drop alone, and the lane is signed off
-     - Top SIGNOFF OPEN with 29 checks passed, lane SIGNOFF PASS
-     - runs top-44 and lane-21
+     - ECO top SIGNOFF OPEN with 30 checks passed, lane SIGNOFF PASS
+     - runs eco1-13 and lane-22
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to
@@ -703,8 +732,8 @@ Known limitations
    * - The port registers lie within the specification's 30 ps of their
        mean clock arrival with little to spare at SS. The M8 straps added
        after routing put 0.8 ps on it
-     - 27.7 ps at SS, 20.5 ps at TT, 19.2 ps at FF
-     - run top-44, run record ir-02
+     - 27.7 ps at SS, 20.5 ps at TT, 19.1 ps at FF
+     - run eco1-13, run record ir-02
    * - The memories have a typical timing view only, so timing near them
        and all power figures are estimates
      - Derate of 10% on the memories
@@ -725,11 +754,11 @@ Known limitations
        BIST fail flags, is shown equal by reasoning only
      - 18 of 20 control mutants caught
      - run top-44, run record mutants-01
-   * - Scan capture, with ``test_mode`` at 1 and ``scan_en`` at 0, has no
-       timing mode of its own, and the scan shift simulation holds both at
-       1, so only the shift has been simulated
-     -
-     - *Pauraque-SPF specification*, Clocking, and run top-44
+   * - The scan capture simulation opens few clock gates with its random
+       load, so most gated flip-flops are checked only for holding their
+       value, and it forces the memories' read words
+     - 17 of 1,549 gates open, about 40,000 flip-flops held
+     - run record capture-01
    * - ``make signoff`` exits with an error, because the project's check of
        the shared drop budget takes the top's open sign-off figure
      - 4.36% against 3%, and 1.69% with the stand-in's figure

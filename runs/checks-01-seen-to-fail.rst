@@ -83,3 +83,46 @@ exited 1::
 On the layout of run top-29 the same command passed (1.96%).
 ``scripts/drop_powers.py`` with a sign-off folder that has no report exited 1
 with ``drop_powers: FAIL [Errno 2] No such file or directory``.
+
+Port register window
+--------------------
+
+``scripts/check_targets.py`` holds the top's port registers to 30 ps from
+their mean clock arrival at SS, TT and FF, read from the items of the
+sign-off clocks check. It was run on a copy of the report of run top-44
+with the SS item changed from 0.027677 to 0.030677 ns, and on a copy with
+the FF item removed. Both exited 1::
+
+    check_targets: FAIL port window SS: 30.7 ps from the mean of 374.0 ps, limit 30 ps
+    check_targets: FAIL port window: /tmp/bad2: no port skew at FF
+
+On the report itself it passed (27.7, 20.5 and 19.2 ps).
+
+Scan capture
+------------
+
+``make scan-capture`` compares each flip-flop after one capture edge on the
+routed netlists with the synthesized netlists. On the layouts of release
+1.1 it failed with one expected bit flipped (``CAPTURE_EXPECT_PLUSARGS``
+``+flip_expected=12345``)::
+
+    scan_capture: MISMATCH chain 13 position 802 u_lane0/edge_in[19]$_DFF_P_: routed 1, expected 0, loaded 0, gate none
+    scan_capture: FAIL 62778 flops compared, 1 mismatches, 0 unknown, 40872 held by closed clock gates
+
+It also failed with each flip-flop loaded with its neighbour's value in the
+expectation (27,866 mismatches), with one AND2 of a copy of the routed top
+changed to OR2 (5 mismatches), and with an X put into the expectation file
+(reported as unknown). Unchanged, it passed with 0 mismatches.
+
+Functional ECO
+--------------
+
+``flow/eco1/eco.tcl`` stops when any cell of the frozen top has moved. In
+run eco1-09, where the repair ran with the frozen cells unlocked, it
+stopped with ``eco: 8 cells of the frozen top moved``. The patched bench's
+``status_clear`` test, run on the frozen RTL, failed at the first status
+read after a clearing read::
+
+    word 2 expected 0021004101040000 seen 0042009a01040000
+    [edge 1301] MISMATCH m_axis beat differs from the model
+    BENCH FAIL
