@@ -148,6 +148,14 @@ unless the stage says sign-off. "func" slack holds ``scan_en`` and
      - 0
      - 0
      - 29,615 die
+   * - lane-22
+     - sign-off, SIGNOFF PASS (clean build of commit 57cef8f, release 1.2; capture mode added)
+     - +25.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 29,615 die
    * - top-01 (run 1)
      - placed
      - all -924.7
@@ -379,6 +387,38 @@ Later runs, on the RTL with the gated output register:
      - 314
      - 0 judged
      - 194,887 die
+   * - top-45
+     - sign-off, SIGNOFF OPEN on the drop only (frozen top of release 1.1 rebuilt byte for byte; clean build of commit 57cef8f; capture mode added)
+     - +21.3
+     - 0
+     - +8.2
+     - 314
+     - 0 judged
+     - 194,887 die
+   * - eco1-01 to eco1-11
+     - functional ECO 1 on the routed frozen top, trials (router's timer, functional constraints)
+     - -1,274 to -8.8 on the changed paths
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco1-12
+     - functional ECO 1, routed; sign-off SIGNOFF FAIL on the drop only, before its pending row
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
+   * - eco1-13
+     - functional ECO 1, sign-off, SIGNOFF OPEN on the drop only (clean build of commit 57cef8f, release 1.2)
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -437,6 +477,13 @@ again. Runs lane-21 and top-44 are the clean build of release 1.1
 (``release-1.1-clean-build.rst``), with its views in
 ``handoff-02-release-views.rst``. The CI rehearsal with nine jobs a layout
 check is ``ci-01-rehearsal.rst``.
+
+Runs eco1-01 to eco1-12 lay functional ECO 1 onto the routed frozen top
+(``eco1-01-to-12-status-clear.rst``), and ``capture-01-scan-capture.rst``
+times and simulates scan capture. Runs lane-22, top-45 and eco1-13 are the
+clean build of release 1.2 (``release-1.2-clean-build.rst``), with the ECO
+top's views in ``handoff-03-release-views.rst`` and its CI rehearsal in
+``ci-02-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
