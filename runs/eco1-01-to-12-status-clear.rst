@@ -172,6 +172,16 @@ own legalizing had pushed 8 frozen buffers aside. ``eco_cones.py`` stops
 when a register of the new netlist is missing in the layout, when a net
 has no driver, or when an output port changed.
 
-Not run here: the full sign-off of the ECO top, whose figures are in run
-record release-1.2-clean-build, and a second placement of the new cells by
-the placer itself, which was not needed.
+Sign-off
+--------
+
+The sign-off command at ``spf_top_eco1`` on the layout of run eco1-12 gave
+SIGNOFF FAIL on the drop alone, before the ECO top's ``tool:`` row for the
+drop was written; every other check passed, the frozen check and the goals
+among them, with setup +21.3 ps at SS and hold +8.2 ps at FF, as the frozen
+top. Run eco1-13, the clean build of release 1.2, made the same layout byte
+for byte and gave SIGNOFF OPEN on the drop alone (run record
+release-1.2-clean-build).
+
+Not run: a second placement of the new cells by the placer itself, which
+was not needed.
