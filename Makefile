@@ -320,7 +320,9 @@ picture-top:
 CHECK_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
 
 check-targets:
-	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(CHECK_TOP_RUN)
+	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(CHECK_TOP_RUN) \
+	  --top-def $(CHECK_TOP_RUN)/layout/final.def --lane-lef $(LANE_VIEWS)/spf_lane.lef \
+	  --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --rc $(PLATFORM_DIR)/setRC.tcl --volts 0.7
 
 # Stand-in for the top's drop with each lane's current taken over its pins
 # Sign-off takes each lane's current at the middle of its M6 pin shapes; this
