@@ -177,6 +177,8 @@ layout-check-top: final-top
 -include flow/top/top.mk
 -include tb/collector.mk
 -include flow/eco1/eco1.mk
+-include flow/spares/spares.mk
+-include flow/spares/check.mk
 -include tb/capture.mk
 
 # Lay out the top on the lane's abstract and timing views
@@ -241,6 +243,7 @@ signoff:
 FLAT_STA ?= sta -no_splash -exit
 
 FLAT_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
+FLAT_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane
 FLAT_WORK ?= $(SIGNOFF_RUNS)/flat
 
 flat-timing:
@@ -248,7 +251,7 @@ flat-timing:
 	@for mode in $(FLAT_MODES); do \
 	  sdc=$(TOP_SDC); [ $$mode != capture ] || sdc=$(TOP_CAPTURE_SDC); \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_TOP=$(FLAT_TOP_RUN) FLAT_LANE=$(SIGNOFF_RUNS)/spf_lane FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_TOP=$(FLAT_TOP_RUN) FLAT_LANE=$(FLAT_LANE_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
 	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode-$$corner.log 2>&1 & \
 	  done; \
@@ -318,10 +321,12 @@ picture-top:
 
 # Check the shared IR budget, the port register window and the SLVT share
 CHECK_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
+CHECK_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane
+CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
 
 check-targets:
-	python3 scripts/check_targets.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(CHECK_TOP_RUN) \
-	  --top-def $(CHECK_TOP_RUN)/layout/final.def --lane-lef $(LANE_VIEWS)/spf_lane.lef \
+	python3 scripts/check_targets.py --lane $(CHECK_LANE_RUN) --top $(CHECK_TOP_RUN) \
+	  --top-def $(CHECK_TOP_RUN)/layout/final.def --lane-lef $(CHECK_LANE_VIEWS)/spf_lane.lef \
 	  --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --rc $(PLATFORM_DIR)/setRC.tcl --volts 0.7
 
 # Stand-in for the top's drop with each lane's current taken over its pins
@@ -331,15 +336,17 @@ DROP_LIMIT_PCT ?= 2.2
 DROP_WORK = $(SIGNOFF_RUNS)/drop
 DROP_DEF = $(TOP_RESULTS)/6_final.def
 DROP_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
+DROP_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane
+DROP_LANE_VIEWS ?= $(LANE_VIEWS)
 
 .PHONY: drop-check
 
 drop-check:
 	@mkdir -p $(DROP_WORK)
-	@powers=$$(python3 scripts/drop_powers.py --lane $(SIGNOFF_RUNS)/spf_lane --top $(DROP_TOP_RUN)) || exit 1; \
+	@powers=$$(python3 scripts/drop_powers.py --lane $(DROP_LANE_RUN) --top $(DROP_TOP_RUN)) || exit 1; \
 	env $$powers DROP_RC=$(PLATFORM_DIR)/setRC.tcl DROP_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  DROP_LEFS="$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram7_64x256.lef" \
-	  DROP_LANE_LEF=$(LANE_VIEWS)/spf_lane.lef DROP_DEF=$(DROP_DEF) DROP_WORK=$(DROP_WORK) \
+	  DROP_LANE_LEF=$(DROP_LANE_VIEWS)/spf_lane.lef DROP_DEF=$(DROP_DEF) DROP_WORK=$(DROP_WORK) \
 	  DROP_LIMIT_PCT=$(DROP_LIMIT_PCT) DROP_VOLTS=0.7 \
 	  $(PNR) scripts/lane_pin_drop.tcl > $(DROP_WORK)/drop.log 2>&1; status=$$?; \
 	grep '^lane_pin_drop: ' $(DROP_WORK)/drop.log | grep -v ' ohm$$'; exit $$status

@@ -151,6 +151,7 @@ clean-lane:
 # Prove the routed netlist equal to the RTL
 # The checker refuses a path through the build link, so it runs in the real folder with its inputs one folder below. Scan is held off, and the chain outputs are taken out of both designs, because the RTL ties them to 0.
 LANE_EQUIV = $(shell readlink -f $(LANE_BUILD))/equiv
+LANE_EQUIV_NETLIST ?= $(LANE_RESULTS)/6_final.v
 LANE_EQUIV_LIBS = $(foreach flavor,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(flavor)_SS_nldm_211120.lib.gz INVBUF_$(flavor)_SS_nldm_220122.lib.gz OA_$(flavor)_SS_nldm_211120.lib.gz \
   SEQ_$(flavor)_SS_nldm_220123.lib SIMPLE_$(flavor)_SS_nldm_211120.lib.gz)) \
@@ -162,7 +163,7 @@ equiv-lane: final-lane
 	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQUIV)/inputs/stages
 	$(call equiv_ref,spf_lane,$(LANE_EQUIV)/inputs/rtl.v,$(LANE_RTL),$(LANE_EQUIV_LIBS),,scan_out) > $(LANE_EQUIV)/reference.log 2>&1
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-	  $(LANE_RESULTS)/6_final.v > $(LANE_EQUIV)/inputs/routed.v
+	  $(LANE_EQUIV_NETLIST) > $(LANE_EQUIV)/inputs/routed.v
 	! grep -q 'output.*scan_out' $(LANE_EQUIV)/inputs/routed.v
 	$(call equiv_job,spf_lane,inputs/rtl.v,inputs/routed.v,$(LANE_EQUIV_LIBS),inputs/stages,clk,scan_en:0) > $(LANE_EQUIV)/job.yaml
 	cd $(LANE_EQUIV) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
