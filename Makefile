@@ -49,8 +49,8 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan layout-check-lane equiv-lane layout-check-top equiv-top \
-  check-eco1-function layout-check-eco1
+CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan equiv-top check-eco1-function \
+  layout-check-spares-lane equiv-spares-lane layout-check-spares-top check-spares-built
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
@@ -214,14 +214,25 @@ check-floorplan-top: place-top
 
 # Sign off every level, then run the project's own checks
 # Each level is judged whole, the lane first because the top's levels check reads its verdict. A failure stops nothing here: every check runs, and the target fails at the end if any did.
+# signoff builds every earlier database and shows it equal to its release, then signs off the spared lane and the spared
+# top that are handed over; signoff-earlier signs off the lane, the frozen top and the ECO top of releases 1.1 and 1.2 again.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 FLAT_MODES := func bist shift capture
 FLAT_CORNERS := SS FF
 TOP_CAPTURE_SDC := $(CURDIR)/constraints/spf_top_capture.sdc
 
-.PHONY: signoff flat-timing check-targets
+.PHONY: signoff signoff-earlier flat-timing check-targets
 
 signoff:
+	@failed=0; \
+	$(MAKE) final-lane views-lane final-top eco1 spares || failed=1; \
+	$(MAKE) check-releases || failed=1; \
+	$(SIGNOFF) run signoff/spf_lane_spares.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane_spares || failed=1; \
+	$(SIGNOFF) run signoff/spf_top_spares.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_spares || failed=1; \
+	$(MAKE) spares-checks || failed=1; \
+	test $$failed -eq 0
+
+signoff-earlier:
 	@failed=0; \
 	$(MAKE) final-lane views-lane final-top eco1 || failed=1; \
 	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
@@ -381,21 +392,41 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=line $(CI_TARGETS)
 
 # Hand-off views for chip integration
-# Each part builds its own folders under build/handoff after the sign-off runs. The top that is handed over is the
-# ECO top of release 1.2, with its layout, sign-off run, flat timing, drop stand-in and patched sources.
+# Each part builds its own folders under build/handoff after the sign-off runs. The levels that are handed over are
+# the spared lane and the spared top of release 1.3, the ECO top of release 1.2 with spare cells, with their layouts,
+# sign-off runs, flat timing, drop stand-in and the ECO's patched sources.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_PARTS :=
-HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_LANE_RESULTS ?= $(SPARES_LANE_RESULTS)
+HANDOFF_LANE_VIEWS ?= $(SPARES_LANE_VIEWS)
+HANDOFF_LANE_NETLIST ?= $(HANDOFF_LANE_RESULTS)/6_final.v
+HANDOFF_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane_spares
+HANDOFF_TOP_RESULTS ?= $(SPARES_TOP_RESULTS)
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RESULTS)/6_final.v
-HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top_eco1
-HANDOFF_FLAT ?= $(SIGNOFF_RUNS)/flat-eco1
-HANDOFF_DROP ?= $(SIGNOFF_RUNS)/drop-eco1
+HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top_spares
+HANDOFF_FLAT ?= $(SIGNOFF_RUNS)/flat-spares
+HANDOFF_DROP ?= $(SIGNOFF_RUNS)/drop-spares
 HANDOFF_TOP_SRC ?= $(ECO1_SRC)
 HANDOFF_TOP_DESIGN ?= designs/spf_top_eco1.json
 -include scripts/handoff/views.mk
 -include scripts/handoff/maps.mk
 -include scripts/handoff/bist.mk
+-include scripts/handoff/spares.mk
 
 .PHONY: handoff
 
 handoff: $(HANDOFF_PARTS)
+
+# Show that the earlier releases rebuild byte for byte
+# runs/release-sums.sha256 holds the SHA-256 of the lane, frozen top and ECO top files that releases 1.1 and 1.2
+# signed off; a rebuild must give each of them again.
+.PHONY: check-releases
+
+RELEASE_SUMS ?= runs/release-sums.sha256
+
+check-releases:
+	@sha256sum --check --strict $(RELEASE_SUMS) | sed 's/^/check_releases: /'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "check_releases: PASS $$(wc -l < $(RELEASE_SUMS)) files equal to releases 1.1 and 1.2"; \
+	else echo "check_releases: FAIL a file differs from its release or is missing"; fi; \
+	exit $$status

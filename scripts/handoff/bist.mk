@@ -24,19 +24,19 @@ bist-map:
 bist-map-check:
 	@mkdir -p $(BIST_HANDOFF)
 	$(call bist_map,$(BIST_HANDOFF),$(BIST_HANDOFF)/bist_map.tsv) --compare $(BIST_MAP) \
-	  --routed-top $(HANDOFF_TOP_NETLIST) --routed-lane $(LANE_FINAL_NETLIST)
+	  --routed-top $(HANDOFF_TOP_NETLIST) --routed-lane $(HANDOFF_LANE_NETLIST)
 
 # Build the top-level bench on both routed netlists
 # The four lanes are the routed lane netlist and the top is the routed top, with the kit's cells and the memory
 # models. The bench holds scan_en and test_mode at 0.
 BIST_STAMP := $(BIST_SIM)/bench.sha256
 BIST_BENCH := $(BIST_SIM)/obj/spf_tb
-BIST_BENCH_INPUTS = $(LANE_FINAL_NETLIST) $(HANDOFF_TOP_NETLIST) $(wildcard sim/macros/*.sv) \
+BIST_BENCH_INPUTS = $(HANDOFF_LANE_NETLIST) $(HANDOFF_TOP_NETLIST) $(wildcard sim/macros/*.sv) \
   $(addprefix $(HANDOFF_TOP_SRC)/,rtl/spf_pkg.sv model/spf_model.sv tb/spf_stimulus.sv tb/spf_tb.sv tb/spf_tb_tests.svh) \
   scripts/cell_models.py tools/tools.mk
 BIST_BENCH_COMMAND = python3 scripts/cell_models.py --out $(BIST_SIM)/cells.v \
     $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODELS)/empty.v && \
-  printf '%s\n' +incdir+$(HANDOFF_TOP_SRC)/tb $(BIST_SIM)/cells.v $(wildcard $(CURDIR)/sim/macros/*.sv) $(LANE_FINAL_NETLIST) \
+  printf '%s\n' +incdir+$(HANDOFF_TOP_SRC)/tb $(BIST_SIM)/cells.v $(wildcard $(CURDIR)/sim/macros/*.sv) $(HANDOFF_LANE_NETLIST) \
     $(HANDOFF_TOP_NETLIST) $(addprefix $(HANDOFF_TOP_SRC)/,rtl/spf_pkg.sv model/spf_model.sv tb/spf_stimulus.sv tb/spf_tb.sv) \
     > $(BIST_SIM)/bench.f && \
   $(call sim2_build,spf_tb,$(BIST_SIM)/bench.f,$(BIST_SIM)/obj)
@@ -58,7 +58,7 @@ bist-timing:
 	@rm -f $(foreach corner,$(BIST_CORNERS),$(BIST_HANDOFF)/timing-$(corner).tsv)
 	@pids=""; \
 	for corner in $(BIST_CORNERS); do \
-	  BIST_TOP=$(HANDOFF_TOP_RUN) BIST_LANE=$(SIGNOFF_RUNS)/spf_lane BIST_CORNER=$$corner BIST_SDC=$(TOP_SDC) \
+	  BIST_TOP=$(HANDOFF_TOP_RUN) BIST_LANE=$(HANDOFF_LANE_RUN) BIST_CORNER=$$corner BIST_SDC=$(TOP_SDC) \
 	  BIST_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM BIST_OUT=$(BIST_HANDOFF)/timing-$$corner.tsv \
 	    $(FLAT_STA) scripts/handoff/bist_timing.tcl > $(BIST_HANDOFF)/timing-$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \

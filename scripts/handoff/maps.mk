@@ -32,16 +32,16 @@ maps_sdc = @failed=0; \
 handoff-sdc: handoff-sdc-lane handoff-sdc-top
 
 handoff-sdc-lane:
-	$(call maps_sdc,spf_lane,$(LANE_FINAL_NETLIST),$(MAPS_LANE_LIBS),$(SIGNOFF_RUNS)/spf_lane)
+	$(call maps_sdc,spf_lane,$(HANDOFF_LANE_NETLIST),$(MAPS_LANE_LIBS),$(HANDOFF_LANE_RUN))
 
 # The top reads each lane by the lane's slow timing view, as its sign-off run does.
 handoff-sdc-top:
-	$(call maps_sdc,spf_top,$(HANDOFF_TOP_NETLIST),$(MAPS_TOP_LIBS) $(LANE_VIEWS)/spf_lane_SS.lib,$(HANDOFF_TOP_RUN))
+	$(call maps_sdc,spf_top,$(HANDOFF_TOP_NETLIST),$(MAPS_TOP_LIBS) $(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib,$(HANDOFF_TOP_RUN))
 
 # Trace the 76 chains through the routed netlists
 # The maps that stitching wrote serve only as a cross-check.
 handoff-scan:
-	@python3 scripts/handoff/scan_map.py --top-netlist $(HANDOFF_TOP_NETLIST) --lane-netlist $(LANE_FINAL_NETLIST) \
+	@python3 scripts/handoff/scan_map.py --top-netlist $(HANDOFF_TOP_NETLIST) --lane-netlist $(HANDOFF_LANE_NETLIST) \
 	  --libs $(MAPS_TOP_LIBS) --top-build-map $(TOP_BUILD)/scan/spf_top_scan_map.tsv \
 	  --lane-build-map $(LANE_BUILD)/scan/spf_lane_scan_map.tsv \
 	  --out $(SCAN_MAP_OUT) --lane-out $(HANDOFF)/spf_lane/scan/spf_lane_scan_map.tsv
@@ -55,14 +55,14 @@ scan-map-doc: handoff-scan
 
 # Summarize setup and hold of both levels and of the flat top
 handoff-timing:
-	@python3 scripts/handoff/report_timing.py --design spf_lane --run $(SIGNOFF_RUNS)/spf_lane \
+	@python3 scripts/handoff/report_timing.py --design spf_lane --run $(HANDOFF_LANE_RUN) \
 	  --out $(HANDOFF)/spf_lane/reports/timing.rst
 	@python3 scripts/handoff/report_timing.py --design spf_top --run $(HANDOFF_TOP_RUN) --flat $(HANDOFF_FLAT) \
 	  --out $(HANDOFF)/spf_top/reports/timing.rst
 
 # Summarize the static drop of both levels and of the drop stand-in
 handoff-ir:
-	@python3 scripts/handoff/report_ir.py --design spf_lane --run $(SIGNOFF_RUNS)/spf_lane \
+	@python3 scripts/handoff/report_ir.py --design spf_lane --run $(HANDOFF_LANE_RUN) \
 	  --out $(HANDOFF)/spf_lane/reports/ir.rst
 	@python3 scripts/handoff/report_ir.py --design spf_top --run $(HANDOFF_TOP_RUN) --drop $(HANDOFF_DROP) \
 	  --out $(HANDOFF)/spf_top/reports/ir.rst

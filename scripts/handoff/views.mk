@@ -13,15 +13,15 @@ VIEWS_PYTHON ?= python3
 VIEWS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Inputs from the layout and the sign-off runs
-VIEWS_LANE_GDS = $(LANE_RESULTS)/6_final.gds
-VIEWS_LANE_NETLIST = $(LANE_RESULTS)/6_final.v
-VIEWS_LANE_SPEF = $(SIGNOFF_RUNS)/spf_lane/parasitics
+VIEWS_LANE_GDS = $(HANDOFF_LANE_RESULTS)/6_final.gds
+VIEWS_LANE_NETLIST = $(HANDOFF_LANE_RESULTS)/6_final.v
+VIEWS_LANE_SPEF = $(HANDOFF_LANE_RUN)/parasitics
 VIEWS_TOP_GDS = $(HANDOFF_TOP_RESULTS)/6_final.gds
 VIEWS_TOP_ODB = $(HANDOFF_TOP_RESULTS)/6_final.odb
 VIEWS_TOP_NETLIST = $(HANDOFF_TOP_NETLIST)
 VIEWS_TOP_SPEF = $(HANDOFF_TOP_RUN)/parasitics
-VIEWS_INPUTS = $(VIEWS_LANE_GDS) $(VIEWS_LANE_NETLIST) $(LANE_VIEWS)/spf_lane.lef \
-  $(foreach corner,$(VIEWS_CORNERS),$(LANE_VIEWS)/spf_lane_$(corner).lib $(VIEWS_LANE_SPEF)/$(corner).spef $(VIEWS_TOP_SPEF)/$(corner).spef) \
+VIEWS_INPUTS = $(VIEWS_LANE_GDS) $(VIEWS_LANE_NETLIST) $(HANDOFF_LANE_VIEWS)/spf_lane.lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_LANE_VIEWS)/spf_lane_$(corner).lib $(VIEWS_LANE_SPEF)/$(corner).spef $(VIEWS_TOP_SPEF)/$(corner).spef) \
   $(VIEWS_TOP_GDS) $(VIEWS_TOP_ODB) $(VIEWS_TOP_NETLIST) $(LANE_SDC) $(TOP_SDC)
 
 VIEWS_LANE_FILES = $(addprefix $(VIEWS_LANE)/spf_lane,.gds .lef .v _budgets.rst \
@@ -73,13 +73,13 @@ $(VIEWS_LANE)/spf_lane.gds: $(VIEWS_LANE_GDS)
 	$(call views_step,$(VIEWS_LANE)/logs/gds.log,$(VIEWS_KLAYOUT_PYTHON) $(VIEWS_SCRIPTS)/views_gds_check.py $< --cell spf_lane)
 	$(views_copy)
 
-$(VIEWS_LANE)/spf_lane.lef: $(LANE_VIEWS)/spf_lane.lef
+$(VIEWS_LANE)/spf_lane.lef: $(HANDOFF_LANE_VIEWS)/spf_lane.lef
 	$(views_copy)
 
 $(VIEWS_LANE)/spf_lane.v: $(VIEWS_LANE_NETLIST)
 	$(views_copy)
 
-$(VIEWS_LANE)/spf_lane_%.lib: $(LANE_VIEWS)/spf_lane_%.lib
+$(VIEWS_LANE)/spf_lane_%.lib: $(HANDOFF_LANE_VIEWS)/spf_lane_%.lib
 	$(views_copy)
 
 $(VIEWS_LANE)/spf_lane_%.spef: $(VIEWS_LANE_SPEF)/%.spef
@@ -111,17 +111,17 @@ $(VIEWS_TOP)/spf_top_%.spef: $(VIEWS_TOP_SPEF)/%.spef
 	$(views_copy)
 
 # Top timing view of a corner, written for the comparison
-$(VIEWS_CHECK)/spf_top_%.lib: $(VIEWS_TOP_ODB) $(VIEWS_TOP_SPEF)/%.spef $(LANE_VIEWS)/spf_lane_%.lib $(TOP_SDC) \
+$(VIEWS_CHECK)/spf_top_%.lib: $(VIEWS_TOP_ODB) $(VIEWS_TOP_SPEF)/%.spef $(HANDOFF_LANE_VIEWS)/spf_lane_%.lib $(TOP_SDC) \
   $(VIEWS_SCRIPTS)/views_top_model.tcl $(VIEWS_SCRIPTS)/views_libraries.tcl
 	$(call views_step,$(VIEWS_TOP)/logs/model_$*.log,VIEWS_ODB=$(VIEWS_TOP_ODB) VIEWS_CORNER=$* VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) \
-	  VIEWS_LANE_LIB=$(LANE_VIEWS)/spf_lane_$*.lib VIEWS_SPEF=$(VIEWS_TOP_SPEF)/$*.spef VIEWS_SDC=$(TOP_SDC) VIEWS_OUT=$@ \
+	  VIEWS_LANE_LIB=$(HANDOFF_LANE_VIEWS)/spf_lane_$*.lib VIEWS_SPEF=$(VIEWS_TOP_SPEF)/$*.spef VIEWS_SDC=$(TOP_SDC) VIEWS_OUT=$@ \
 	  $(PNR) $(VIEWS_SCRIPTS)/views_top_model.tcl)
 
 # Port figures of the routed top and of the view
-$(VIEWS_CHECK)/routed_%.tsv: $(VIEWS_TOP_NETLIST) $(VIEWS_TOP_SPEF)/%.spef $(LANE_VIEWS)/spf_lane_%.lib $(TOP_SDC) \
+$(VIEWS_CHECK)/routed_%.tsv: $(VIEWS_TOP_NETLIST) $(VIEWS_TOP_SPEF)/%.spef $(HANDOFF_LANE_VIEWS)/spf_lane_%.lib $(TOP_SDC) \
   $(VIEWS_SCRIPTS)/views_port_timing.tcl $(VIEWS_SCRIPTS)/views_libraries.tcl
 	$(call views_step,$(VIEWS_TOP)/logs/routed_$*.log,PORTS_SOURCE=routed PORTS_CORNER=$* PORTS_LIB_DIR=$(VIEWS_LIB_DIR) \
-	  PORTS_NETLIST=$(VIEWS_TOP_NETLIST) PORTS_LANE_LIB=$(LANE_VIEWS)/spf_lane_$*.lib PORTS_SPEF=$(VIEWS_TOP_SPEF)/$*.spef \
+	  PORTS_NETLIST=$(VIEWS_TOP_NETLIST) PORTS_LANE_LIB=$(HANDOFF_LANE_VIEWS)/spf_lane_$*.lib PORTS_SPEF=$(VIEWS_TOP_SPEF)/$*.spef \
 	  PORTS_SDC=$(TOP_SDC) PORTS_OUT=$@ $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_port_timing.tcl)
 
 $(VIEWS_CHECK)/view_%.tsv: $(VIEWS_CHECK)/spf_top_%.lib $(TOP_SDC) $(VIEWS_SCRIPTS)/views_port_timing.tcl
@@ -135,11 +135,11 @@ $(VIEWS_TOP)/spf_top_%.lib: $(VIEWS_CHECK)/spf_top_%.lib $(VIEWS_CHECK)/routed_%
 	$(views_copy)
 
 # Top port budgets against the measured mean clock arrival
-$(VIEWS_TOP)/spf_top_budgets.rst: $(VIEWS_TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)/spf_lane_SS.lib $(VIEWS_SCRIPTS)/budgets_ports.tcl \
+$(VIEWS_TOP)/spf_top_budgets.rst: $(VIEWS_TOP_NETLIST) $(TOP_SDC) $(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib $(VIEWS_SCRIPTS)/budgets_ports.tcl \
   $(VIEWS_SCRIPTS)/budgets_table.py $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/routed_$(corner).tsv)
 	@mkdir -p $(VIEWS_TOP)/budgets
-	$(call views_step,$(VIEWS_TOP)/logs/budgets_func.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),func,$(LANE_VIEWS)/spf_lane_SS.lib))
-	$(call views_step,$(VIEWS_TOP)/logs/budgets_shift.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),shift,$(LANE_VIEWS)/spf_lane_SS.lib))
+	$(call views_step,$(VIEWS_TOP)/logs/budgets_func.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),func,$(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib))
+	$(call views_step,$(VIEWS_TOP)/logs/budgets_shift.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),shift,$(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib))
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/budgets_table.py --design spf_top --reference "the top's port registers" \
 	  --mission $(VIEWS_TOP)/budgets/spf_top_func.sdc --shift $(VIEWS_TOP)/budgets/spf_top_shift.sdc --out $@ \
 	  --arrival $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_CHECK)/routed_$(corner).tsv)
