@@ -35,7 +35,11 @@ module spf_capture_tb;
   logic               gate_open [GATES];
   logic [255:0]       macro_word [MACROS];
   logic [255:0]       macro_seen [MACROS];
+  logic [INPUTS-1:0]  input_word [1];
   string              folder;
+  string              place;
+  int                 part;
+  int                 parts;
 
   spf_top dut (
     .clk,
@@ -78,7 +82,7 @@ module spf_capture_tb;
   task automatic write_bits(string name, logic bits []);
     int file;
 
-    file = $fopen({folder, "/", name}, "w");
+    file = $fopen({place, "/", name}, "w");
     foreach (bits[i]) begin
       $fwrite(file, "%b", bits[i]);
       if (i % 100 == 99 || i == bits.size() - 1) begin
@@ -89,105 +93,142 @@ module spf_capture_tb;
   endtask
 
   // Count unknown flops
-  task automatic report_flops(string label);
+  task automatic report_flops(int capture, string label);
     int unknown;
 
     unknown = 0;
     foreach (state[i]) begin
       unknown += $isunknown(state[i]);
     end
-    $display("spf_capture_tb: %s, %0d of %0d flops unknown", label, unknown, FLOPS);
+    $display("spf_capture_tb: capture %0d %s, %0d of %0d flops unknown", capture, label, unknown, FLOPS);
+  endtask
+
+  // Read the inputs and macro words of one capture
+  task automatic read_capture(int capture, string macros);
+    place = $sformatf("%s/capture_%03d", folder, capture);
+    $readmemb({place, "/inputs.mem"}, input_word);
+    $readmemh({place, "/", macros}, macro_word);
   endtask
 
 `ifndef CAPTURE_EXPECT
-  // Load, capture once and unload the routed netlist
-  task automatic run_capture();
+  // Shift one load in, writing what scan_out shows before each edge
+  task automatic shift(string unload);
     int file;
 
-    $display("spf_capture_tb: loading %0d chains with %0d shifts", CHAINS, SHIFTS);
+    file = 0;
+    if (unload != "") begin
+      file = $fopen(unload, "w");
+    end
     for (int t = 0; t < SHIFTS; t++) begin
-      @(negedge clk);
+      if (file != 0) begin
+        $fwrite(file, "%b\n", scan_out);
+      end
       scan_in = pattern[t];
-    end
-    @(negedge clk);
-    scan_in = '0;
-    read_flops();
-    report_flops("loaded");
-    write_bits("routed_loaded.txt", state);
-
-    // Present the macro read words and drop scan_en for the capture edge
-    force_macros();
-    scan_en = 1'b0;
-    #(PERIOD_NS / 2.0 - 1.0);
-    read_macros();
-    file = $fopen({folder, "/routed_macros.mem"}, "w");
-    foreach (macro_seen[i]) begin
-      $fwrite(file, "%h\n", macro_seen[i]);
-    end
-    $fclose(file);
-    read_gates();
-    write_bits("routed_gates.txt", gate_open);
-    @(posedge clk);
-    $display("spf_capture_tb: capture edge at %0t", $time);
-    @(negedge clk);
-    read_flops();
-    report_flops("captured");
-    write_bits("routed_captured.txt", state);
-    release_macros();
-    scan_en = 1'b1;
-
-    // Unload every chain, one line of scan_out before each edge
-    $display("spf_capture_tb: unloading %0d shifts", SHIFTS);
-    file = $fopen({folder, "/unload.txt"}, "w");
-    for (int t = 0; t < SHIFTS; t++) begin
-      $fwrite(file, "%b\n", scan_out);
       @(negedge clk);
     end
-    $fclose(file);
+    scan_in = '0;
+    if (file != 0) begin
+      $fclose(file);
+    end
+  endtask
+
+  // Load, capture and unload the routed netlist, one capture after another
+  // Each load shifts out the capture before it, and a last shift unloads the final one.
+  task automatic run_captures(int first, int last);
+    int file;
+    string unload;
+
+    unload = "";
+    for (int capture = first; capture < last; capture++) begin
+      read_capture(capture, "macros.mem");
+      $readmemb({place, "/pattern.mem"}, pattern);
+      $display("spf_capture_tb: capture %0d, loading %0d chains with %0d shifts", capture, CHAINS, SHIFTS);
+      shift(unload);
+      read_flops();
+      report_flops(capture, "loaded");
+      write_bits("routed_loaded.txt", state);
+
+      // Present the inputs and macro read words and drop scan_en for the capture edge
+      apply_inputs();
+      force_macros();
+      scan_en = 1'b0;
+      #(PERIOD_NS / 2.0 - 1.0);
+      read_macros();
+      file = $fopen({place, "/routed_macros.mem"}, "w");
+      foreach (macro_seen[i]) begin
+        $fwrite(file, "%h\n", macro_seen[i]);
+      end
+      $fclose(file);
+      read_gates();
+      write_bits("routed_gates.txt", gate_open);
+      @(posedge clk);
+      $display("spf_capture_tb: capture %0d edge at %0t", capture, $time);
+      @(negedge clk);
+      read_flops();
+      report_flops(capture, "captured");
+      write_bits("routed_captured.txt", state);
+      release_macros();
+      scan_en = 1'b1;
+      unload = {place, "/unload.txt"};
+    end
+
+    // Unload the last capture
+    pattern = '{default: '0};
+    $display("spf_capture_tb: unloading %0d shifts", SHIFTS);
+    shift(unload);
   endtask
 `else
-  // Deposit the loaded state into the synthesized netlist and clock it once
+  // Deposit each planned load into the synthesized netlist and clock it once
   // The kit's flop keeps its state in a table primitive that cannot be written from outside, so each flop is loaded
   // through the inverted data net inside its model on one edge, with every clock gate forced open.
-  task automatic run_capture();
+  task automatic run_captures(int first, int last);
     int flip;
+    int flip_capture;
 
-    deposit = loaded;
-    if ($test$plusargs("wrong_pattern")) begin
-      $display("spf_capture_tb: depositing a wrong pattern, each flop takes the next one's value");
-      foreach (deposit[i]) begin
-        deposit[i] = loaded[(i + 1) % FLOPS];
+    flip = -1;
+    flip_capture = 0;
+    void'($value$plusargs("flip_expected=%d", flip));
+    void'($value$plusargs("flip_capture=%d", flip_capture));
+    for (int capture = first; capture < last; capture++) begin
+      read_capture(capture, "routed_macros.mem");
+      $readmemb({place, "/load.mem"}, loaded);
+      deposit = loaded;
+      if ($test$plusargs("wrong_pattern")) begin
+        $display("spf_capture_tb: depositing a wrong pattern, each flop takes the next one's value");
+        foreach (deposit[i]) begin
+          deposit[i] = loaded[(i + 1) % FLOPS];
+        end
       end
-    end
-    $readmemh({folder, "/routed_macros.mem"}, macro_word);
-    force_macros();
-    scan_en = 1'b0;
-    force_flops();
-    open_gates();
-    @(posedge clk);
-    #1.0;
-    release_flops();
-    release_gates();
-    @(negedge clk);
-    read_flops();
-    report_flops("deposited");
-    write_bits("expect_loaded.txt", state);
+      apply_inputs();
+      force_macros();
+      scan_en = 1'b0;
+      force_flops();
+      open_gates();
+      @(posedge clk);
+      #1.0;
+      release_flops();
+      release_gates();
+      @(negedge clk);
+      read_flops();
+      report_flops(capture, "deposited");
+      write_bits("expect_loaded.txt", state);
 
-    // Clock once with the gates following their enables
-    #(PERIOD_NS / 2.0 - 1.0);
-    read_gates();
-    write_bits("expect_gates.txt", gate_open);
-    @(posedge clk);
-    $display("spf_capture_tb: capture edge at %0t", $time);
-    @(negedge clk);
-    read_flops();
-    report_flops("captured");
-    if ($value$plusargs("flip_expected=%d", flip)) begin
-      $display("spf_capture_tb: inverting the expected value of flop %0d", flip);
-      state[flip] = ~state[flip];
+      // Clock once with the gates following their enables
+      #(PERIOD_NS / 2.0 - 1.0);
+      read_gates();
+      write_bits("expect_gates.txt", gate_open);
+      @(posedge clk);
+      $display("spf_capture_tb: capture %0d edge at %0t", capture, $time);
+      @(negedge clk);
+      read_flops();
+      report_flops(capture, "captured");
+      if (capture == flip_capture && flip >= 0) begin
+        $display("spf_capture_tb: inverting the expected value of flop %0d after capture %0d", flip, capture);
+        state[flip] = ~state[flip];
+      end
+      write_bits("expect_captured.txt", state);
+      release_macros();
     end
-    write_bits("expect_captured.txt", state);
-    release_macros();
   endtask
 `endif
 
@@ -195,23 +236,21 @@ module spf_capture_tb;
     if (!$value$plusargs("capture_dir=%s", folder)) begin
       $fatal(1, "spf_capture_tb: +capture_dir is needed");
     end
-    $readmemb({folder, "/pattern.mem"}, pattern);
-    $readmemb({folder, "/load.mem"}, loaded);
-    $readmemh({folder, "/macros.mem"}, macro_word);
+    part = 0;
+    parts = 1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("parts=%d", parts));
 
-    // Hold the functional inputs at fixed values
-    rst_n = 1'b1;
+    // Hold the controls and start from the first capture's inputs
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
-    s_axis_tdata = {8{64'h9e37_79b9_7f4a_7c15}};
-    s_axis_tkeep = 64'hf0f0_5a5a_ffff_0001;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b1;
-    s_axis_tvalid = 1'b1;
-    m_axis_tready = 1'b1;
+    read_capture(CAPTURES * part / parts, "macros.mem");
+    apply_inputs();
 
-    run_capture();
+    $display("spf_capture_tb: part %0d of %0d, captures %0d to %0d of %0d", part, parts, CAPTURES * part / parts,
+             CAPTURES * (part + 1) / parts - 1, CAPTURES);
+    run_captures(CAPTURES * part / parts, CAPTURES * (part + 1) / parts);
     $display("spf_capture_tb: done");
     $finish;
   end
