@@ -182,15 +182,15 @@ spares-layers:
 
 # Check the spared levels in CI
 # The spared lane and the spared top are the levels that are handed over, so CI judges their layouts with their
-# frozen checks and goals, proves the spared lane's netlist equal to the RTL, and holds both to the spare plan.
+# frozen checks (the goals need the bench figures of a whole run), proves the spared lane's netlist equal to the RTL, and holds both to the spare plan.
 .PHONY: layout-check-spares-lane layout-check-spares-top equiv-spares-lane
 
 layout-check-spares-lane: spares-lane
-	$(SIGNOFF) run signoff/spf_lane_spares.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),frozen,goals \
+	$(SIGNOFF) run signoff/spf_lane_spares.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),frozen \
 	  --out $(SIGNOFF_CI)/lane-spares-layout
 
 layout-check-spares-top: spares-top
-	$(SIGNOFF) run signoff/spf_top_spares.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen,goals \
+	$(SIGNOFF) run signoff/spf_top_spares.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen \
 	  --out $(SIGNOFF_CI)/top-spares-layout
 
 equiv-spares-lane: spares-lane-final
@@ -200,3 +200,12 @@ equiv-spares-lane: spares-lane-final
 
 check-spares-built: spares
 	$(MAKE) --no-print-directory check-spares
+
+# Draw the spared top with the spare cells that the ECO top lacks in red
+.PHONY: picture-spares
+
+picture-spares:
+	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(SPARES_TOP_RESULTS)/6_final.def \
+	  --lane-def $(SPARES_LANE_RESULTS)/6_final.def --lane-lef $(SPARES_LANE_VIEWS)/spf_lane.lef \
+	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --mark-new $(ECO1_RESULTS)/6_final.def \
+	  --out $(CURDIR)/doc/images/spares.png
