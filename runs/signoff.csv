@@ -16,6 +16,23 @@ spf_lane,setup_slack_ns,0.025727
 spf_lane,synth_cells,27915
 spf_lane,timed_endpoints,111063
 spf_lane,wire_length_um,383658
+spf_lane_spares,bench_bist_cycles,7718
+spf_lane_spares,bench_cycles,9513
+spf_lane_spares,bench_latency_cycles,6
+spf_lane_spares,bench_swap_stall_cycles,260
+spf_lane_spares,bench_tuples_per_cycle,4
+spf_lane_spares,cell_area_um2,7799.02
+spf_lane_spares,core_area_um2,28822.2
+spf_lane_spares,die_area_um2,29614.5
+spf_lane_spares,excepted_endpoints,0
+spf_lane_spares,exceptions,6
+spf_lane_spares,hold_slack_ns,0.007306
+spf_lane_spares,period_ns,0.74
+spf_lane_spares,power_mw,101.264
+spf_lane_spares,setup_slack_ns,0.026616
+spf_lane_spares,synth_cells,27915
+spf_lane_spares,timed_endpoints,111063
+spf_lane_spares,wire_length_um,385453
 spf_top,bench_bist_cycles,7718
 spf_top,bench_cycles,9513
 spf_top,bench_latency_cycles,6
@@ -50,3 +67,20 @@ spf_top_eco1,setup_slack_ns,0.021319
 spf_top_eco1,synth_cells,32775
 spf_top_eco1,timed_endpoints,116455
 spf_top_eco1,wire_length_um,1.3792e+06
+spf_top_spares,bench_bist_cycles,7718
+spf_top_spares,bench_cycles,9513
+spf_top_spares,bench_latency_cycles,6
+spf_top_spares,bench_swap_stall_cycles,260
+spf_top_spares,bench_tuples_per_cycle,4
+spf_top_spares,cell_area_um2,10703.5
+spf_top_spares,core_area_um2,66004.2
+spf_top_spares,die_area_um2,194887
+spf_top_spares,excepted_endpoints,128
+spf_top_spares,exceptions,8
+spf_top_spares,hold_slack_ns,0.008224
+spf_top_spares,period_ns,0.74
+spf_top_spares,power_mw,522.316
+spf_top_spares,setup_slack_ns,0.021319
+spf_top_spares,synth_cells,32775
+spf_top_spares,timed_endpoints,116455
+spf_top_spares,wire_length_um,1.38402e+06
