@@ -143,6 +143,7 @@ spare-slews:
 
 # Run the project's own checks on the spared top with four spared lanes
 # Each reads the spared levels' sign-off runs, netlists and layouts in place of the earlier ones, into folders of its own.
+# The lane's floorplan check reads its placed layout, whose utilization it judges, and which the spare stage leaves as it is.
 SPARES_LANE_RUN = $(SIGNOFF_RUNS)/spf_lane_spares
 SPARES_TOP_RUN = $(SIGNOFF_RUNS)/spf_top_spares
 SPARES_LANE_ARGS = FLAT_LANE_RUN=$(SPARES_LANE_RUN) CHECK_LANE_RUN=$(SPARES_LANE_RUN) CHECK_LANE_VIEWS=$(SPARES_LANE_VIEWS) \
@@ -159,8 +160,8 @@ spares-checks:
 	  DROP_DEF=$(SPARES_TOP_RESULTS)/6_final.def DROP_WORK=$(SIGNOFF_RUNS)/drop-spares || failed=1; \
 	$(call check_floorplan,top,$(SPARES_TOP_RESULTS)/6_final.def,$(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef \
 	  $(SPARES_LANE_VIEWS)/spf_lane.lef,flow/top/config.mk,$(TOP_BUILD)/scan/spf_top_scan_map.tsv) || failed=1; \
-	$(call check_floorplan,lane,$(SPARES_LANE_RESULTS)/6_final.def,$(CELL_LEFS),flow/lane/config.mk,\
-	  $(LANE_BUILD)/scan/spf_lane_scan_map.tsv) || failed=1; \
+	$(call check_floorplan,lane,$(LANE_PLACED_DEF),$(CELL_LEFS),flow/lane/config.mk,$(LANE_BUILD)/scan/spf_lane_scan_map.tsv) \
+	  || failed=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(ECO1_SRC) XCHECK_LOG=$(SIM_BUILD)/spares/xcheck.log || failed=1; \
 	$(MAKE) --no-print-directory scan-shift $(SPARES_LANE_ARGS) TOP_FINAL_NETLIST=$(SPARES_TOP_RESULTS)/6_final.v \
 	  SCAN_BUILD=$(SIM_BUILD)/spares/scan || failed=1; \
