@@ -19,10 +19,10 @@ TOP_NETLIST := $(TOP_SYNTH)/spf_top.v
 SIM_BUILD := $(CURDIR)/build/sim
 SIGNOFF ?= signoff
 # Cores of each sign-off run: CI runs up to three side by side, a whole sign-off runs alone
-# A layout check of CI times three modes at three corners and then audits the constraints of each mode at SS; with
-# nine jobs they all run at once instead of in waves, at the end of the build where little else runs beside it.
+# A layout check of CI times four modes at three corners and then audits the constraints of each mode at SS; with
+# twelve jobs the four single-threaded audits start together, where nine left the capture mode's for a second wave.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LAYOUT_JOBS ?= 9
+SIGNOFF_LAYOUT_JOBS ?= 12
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_CI := $(CURDIR)/build/signoff-ci
 
