@@ -19,10 +19,10 @@ TOP_NETLIST := $(TOP_SYNTH)/spf_top.v
 SIM_BUILD := $(CURDIR)/build/sim
 SIGNOFF ?= signoff
 # Cores of each sign-off run: CI runs up to three side by side, a whole sign-off runs alone
-# A layout check of CI times four modes at three corners and then audits the constraints of each mode at SS; with
-# twelve jobs the four single-threaded audits start together, where nine left the capture mode's for a second wave.
+# A layout check of CI times four modes at three corners and then audits the constraints of each mode at SS. Nine jobs
+# leave the capture mode's audit for a second wave, and twelve slowed the top's chain beside it more than that costs.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LAYOUT_JOBS ?= 12
+SIGNOFF_LAYOUT_JOBS ?= 9
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_CI := $(CURDIR)/build/signoff-ci
 
