@@ -5,8 +5,9 @@ The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
 changed architecture. Rows C1 to C12 are faults found while the layout was
-closed for sign-off, and C13 a fault found in use of release 1.1. All faults
-were fixed except R9, C1 and C12. The last column says
+closed for sign-off, C13 a fault found in use of release 1.1, and C14 and
+C15 weaknesses of release 1.2 that release 1.3 closes. All faults were fixed
+except R9, C1 and C12. The last column says
 which covering runs have passed and which are still to be made.
 
 .. list-table::
@@ -82,12 +83,12 @@ which covering runs have passed and which are still to be made.
      - The top's sign-off drop read 4.97% on VSS against 2.2%, at the middle of a lane.
      - none
      - No change to the design. The sign-off command's drop analysis takes each lane's current at the middle of each lane M6 pin shape; the same script gives the sign-off figure in that analysis and 1.96% in the router's, which spreads the current over the pins (run record ir-01). Listed as a fault of the command, with ``make drop-check`` standing in.
-     - run record ir-01, ``make drop-check``
+     - run record ir-01, ``make drop-check``, at the frozen, ECO and spared tops
    * - C2
      - The drop stand-in read 1.96% against 2.2% at the staging memories, a tenth of the top's budget to spare.
      - medium
      - Once the top is routed, its final stage puts an M8 and an M9 strap midway between each two of the grid's straps, with vias at each whole crossing and bump pins over the new M9 straps (``flow/top/mesh.tcl``). M8 and M9 carry no signal, so nothing placed or routed moves. The stand-in reads 1.49% on VSS and 1.33% on VDD. Denser straps in the grid stage itself (1.19% with M5 straps 0.408 um wide) moved the placement, and the ECO's timer read about -24 ps of setup after its repairs (run top-39).
-     - ``make drop-check``, run top-43 (run record ir-02); trials in runs top-34 to top-39
+     - ``make drop-check``, run top-43 (run record ir-02); trials in runs top-34 to top-39. The shared budget adds the drop along each lane pin shape between two of the top's V6 arrays, which neither the lane's run nor the stand-in counts (at most 0.42% on VDD, 0.31% on VSS, run record ir-03): with the stand-in the sum is 1.95% on VDD and 2.01% on VSS, against 3%
    * - C3
      - The output registers behind one collector gate lay 36.5 ps after the mean clock arrival at SS and 30.5 ps at TT, over the 30 ps of the specification.
      - medium
@@ -131,8 +132,8 @@ which covering runs have passed and which are still to be made.
    * - C11
      - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) is timed in no sign-off mode, and the scan shift simulation holds both at 1, so capture is neither timed nor simulated.
      - medium
-     - A ``capture`` mode at both levels (the shift clock with ``scan_en`` at 0 and ``test_mode`` at 1) is timed at SS and FF, and ``make scan-capture`` loads every chain of the routed netlists, applies one capture edge and compares each flip-flop with the synthesized netlists.
-     - sign-off timing of the capture mode at both levels and at the ECO top, passing; flat timing in capture; ``make scan-capture`` on the routed netlists, 62,778 flip-flops with no mismatch (run record capture-01)
+     - A ``capture`` mode at both levels (the shift clock with ``scan_en`` at 0 and ``test_mode`` at 1) is timed at SS and FF, and ``make scan-capture`` loads every chain of the routed netlists, applies a capture edge and compares each flip-flop with the synthesized netlists. A single random load opened only 17 of the 1,549 clock gates, so the loads now come from a search over each gate's enable.
+     - sign-off timing of the capture mode at both levels, at the ECO top and at the spared levels, passing; flat timing in capture; ``make scan-capture`` on the routed netlists of the spared levels: 64 captures whose loads open each of the 1,549 clock gates in one capture and close it in another, all 62,778 flip-flops compared after each with no mismatch, and every gated flip-flop clocked at least once (run records capture-01 and capture-02)
    * - C12
      - The straps added on M8 lie over the top's M7 wires, the clock's among them. With them the mean clock arrival at the port registers rose from 366.8 to 374.0 ps at SS, the latest port register went from 26.9 to 27.7 ps after the mean against 30 ps, and flat setup at SS from +19.4 to +18.2 ps.
      - low
@@ -143,3 +144,13 @@ which covering runs have passed and which are still to be made.
      - medium
      - Functional ECO 1 (release 1.2): a ``READ_STATUS`` with ``clear`` at 1 returns the counts and restarts both from 0 (see the specification, Functional ECOs).
      - bench run ``readback,status_clear`` on the patched RTL, passing, and failing on the frozen RTL; sign-off of ``spf_top_eco1`` with its equivalence, RTL and frozen checks, passing (runs eco1-01 to eco1-12)
+   * - C14
+     - The layouts of release 1.2 hold no spare cells, so a functional change after the base masks are made needs a base respin: functional ECO 1 placed 102 cells in the base layers, and a metal-only version would have needed about 32 AND2, ten other gates and 56 buffers placed and tied off in advance.
+     - medium
+     - Release 1.3 puts clusters of tied spare cells into the free sites of the routed lane and of the routed ECO top (``flow/spares``): 114 clusters in the lane and 354 at the top, every register within 16.5 um of a cluster and the logic most likely to change within 16.5 um of two, every input tied to its cluster's TIELO, every output free, and no cell of either start layout moved (run record spares-01).
+     - ``make check-spares``, passing at both levels and failing on six broken copies (run record spares-02); sign-off frozen checks and goals of ``spf_lane_spares`` and ``spf_top_spares``
+   * - C15
+     - The shared drop budget added the lane's own drop, with its M6 pin shapes held at the supply along their whole length, to the top's stand-in, which feeds the lane's current in at the top's V6 arrays. The drop along a pin shape between two arrays, 10.8 um apart, was counted by neither.
+     - low
+     - ``make check-targets`` bounds that drop from the lane's own via currents and the arrays' places, and adds it as a third term of the shared budget: at most 2.97 mV (0.42%) on VDD and 2.20 mV (0.31%) on VSS (run record ir-03).
+     - ``make check-targets``, seen to fail on a DEF without the arrays over one lane and on a missing current file (run record ir-03)

@@ -11,6 +11,25 @@ with BIST collars and 76 scan chains. The port behaviour is given in
 specification*. Each figure in this guide names the run that measured it,
 and *Runs* lists every run with its record.
 
+Release 1.3
+-----------
+
+Release 1.3 hands over the ECO top of release 1.2 and the lane of release
+1.1 with spare cells added to their base layers, so that a later functional
+change can be made in metal alone (see Spare cells). Nothing else changes
+for you: the function, pins, LEF outline, bumps, clock trees and supply
+grids are those of release 1.2, the spare stage moved no cell of either
+layout, and the spares are tied and idle. The GDS, netlist, SPEF, LEF and
+Liberty views are those of the spared levels, and the hand-off adds a spare
+map of each level. The scan map lists the spare flip-flops, which are on no
+chain. The sign-off figures of the spared top (run top-spares-01) equal
+those of the ECO top (run eco1-13) to their last digit: setup +21.3 ps at
+SS, hold +8.2 ps at FF, and the port registers within 27.7 ps of their mean
+at SS. The spared lane (run lane-spares-03) gives +26.6 ps and +7.3 ps
+against +25.7 ps and +7.2 ps. A figure below that names run eco1-13 or run
+lane-22 therefore also holds for the spared levels unless this section or
+Spare cells says otherwise.
+
 Release 1.2
 -----------
 
@@ -484,13 +503,76 @@ enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
      - odd for 813, even for 814
 
 ``doc/scan_map.tsv`` gives each chain's ports, lane and chain within the
-lane, length, first and last flip-flop, count of inversions and parity. A
+lane, length, first and last flip-flop, count of inversions, parity and
+level, and then one row for each spare flip-flop, with ``spare`` in the chain
+column and its level and cluster. A
 chain of odd parity returns the complement of the bits shifted in. The
 longest chain sets the shift count of a full load at 895 edges. The map was
-traced from the routed netlists, and the scan shift simulation of run eco1-13
-shifted all 76 chains as it states. Its scan capture simulation loaded every
-chain, applied one capture edge and matched all 62,778 flip-flops of the
-routed netlists against the synthesized ones (run record capture-01).
+traced from the routed netlists, and the scan shift simulation of the
+spared levels shifted all 76 chains as it states. The scan capture
+simulation loads every chain 64 times with loads that open each of the
+1,549 clock gates in at least one capture and close it in another, applies
+one capture edge each time, and matches all 62,778 flip-flops of the routed
+netlists against the synthesized ones after every capture (run record
+capture-02).
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells in their base layers: 114 in the
+lane (2,850 cells, 4.2% of its standard-cell area, in each of the four
+lanes) and 354 at the top (8,850 cells, 10.1%). Each cluster holds 25 cells:
+two each of NAND2, NOR2 and INV, an AOI21 and an OAI21, four AND2, an AND3,
+an OR2 and an OR3, an AO22 that serves as a 2:1 multiplexer with the
+cluster's inverter, an XOR2, two buffers each of ``BUFx2`` and ``BUFx4``,
+two ``SDFHx1`` flip-flops, a ``TIELOx1`` and a ``TIEHIx1``. Every register
+lies within 16.5 um (``|dx| + |dy|``) of a cluster, and the logic most likely
+to change within 16.5 um of two: column control, bound compare and merge in
+the lane, and command decode, ingress, collector, staging and BIST
+sequencing at the top. 16.5 um is the wire that the weakest spare
+(``OR3x1``) drives in a tenth of the period at SS.
+
+Every input of every spare, the flip-flops' clock included, is on the
+cluster's tie net ``spare_CLUSTER_low``, which the TIELO drives. The TIEHI's
+output is left free as a constant 1, and every other output is unconnected.
+The tie nets are routed on M1 to M3 in the lane and on M1 to M7 at the top,
+whose crowded corners needed the upper layers, and the spares are placed
+FIXED. The spare flip-flops are on no scan chain, and the scan map lists
+them with ``spare`` as their chain.
+
+``spares/NAME_spare_map.tsv`` of the hand-off lists every spare of a level
+with its cell, cluster, kind, lower-left corner in um, orientation and
+level, and its first line names the DEF that it was written from. The
+lane's map is in the lane's own coordinates, and each of the four lanes
+holds all of it (see Instantiating and clocking for the lanes' places).
+
+To make a metal-only change:
+
+#. Find the cluster nearest the logic that you change, from the places of
+   its registers in the final DEF and the clusters in the map.
+#. Cut the inputs of each spare that you use off the cluster's tie net, and
+   leave the other spares of the cluster on it.
+#. Connect those inputs and the spare's output to your logic on the metal
+   layers. A pin that must stay at 0 can stay on the tie net, and a pin that
+   must be 1 takes the TIEHI's output.
+#. Keep the base layers as they are. Move, add, remove or resize no cell,
+   and leave the fillers and decaps in place. Logic that the change no
+   longer needs stays where it is.
+
+The change's sign-off configuration holds it to metal only with a
+``[frozen]`` table whose start is the spared level's final DEF and whose
+``keep`` list includes ``base_layers``, which fails on any cell, filler
+included, that is gone from its place or new at one::
+
+    [frozen]
+    start = "$start/6_final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+
+A spare flip-flop that you use adds a sink to the clock tree, so keep
+``clock_tree`` only with that flip-flop listed under ``except``, with a
+reason. The sign-off configurations of the spared levels list the spare
+flip-flops there already, because the frozen check counts them as added
+sinks though their clocks are tied low.
 
 Power
 -----
@@ -719,8 +801,8 @@ Known limitations
      - Source
    * - The top is not signed off. Its sign-off run is open on the static
        drop alone, and the lane is signed off
-     - ECO top SIGNOFF OPEN with 30 checks passed, lane SIGNOFF PASS
-     - runs eco1-13 and lane-22
+     - spared top SIGNOFF OPEN with 29 checks passed, spared lane SIGNOFF PASS
+     - runs top-spares-01 and lane-spares-03
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to
@@ -732,8 +814,8 @@ Known limitations
    * - The port registers lie within the specification's 30 ps of their
        mean clock arrival with little to spare at SS. The M8 straps added
        after routing put 0.8 ps on it
-     - 27.7 ps at SS, 20.5 ps at TT, 19.1 ps at FF
-     - run eco1-13, run record ir-02
+     - 27.7 ps at SS, 20.5 ps at TT, 19.2 ps at FF
+     - runs eco1-13 and top-spares-01, run record ir-02
    * - The memories have a typical timing view only, so timing near them
        and all power figures are estimates
      - Derate of 10% on the memories
@@ -754,12 +836,19 @@ Known limitations
        BIST fail flags, is shown equal by reasoning only
      - 18 of 20 control mutants caught
      - run top-44, run record mutants-01
-   * - The scan capture simulation opens few clock gates with its random
-       load, so most gated flip-flops are checked only for holding their
-       value, and it forces the memories' read words
-     - 17 of 1,549 gates open, about 40,000 flip-flops held
-     - run record capture-01
+   * - The scan capture simulation forces the memories' read words, so the
+       memories' read path is not exercised in capture, and about 18,000
+       flip-flops whose load enable is logic rather than a clock gate do not
+       change in any capture
+     - 64 captures, 1,549 of 1,549 gates opened and closed, 18,399
+       flip-flops unchanged
+     - run record capture-02
    * - ``make signoff`` exits with an error, because the project's check of
        the shared drop budget takes the top's open sign-off figure
-     - 4.36% against 3%, and 1.69% with the stand-in's figure
-     - run top-44
+     - 4.79% against 3%, and 2.01% with the stand-in's figure, both with
+       the lane pin shapes' term
+     - run top-spares-01, run record ir-03
+   * - The spares have not been used. The first metal-only change is also the
+       first test of the spare map and of the tie-net cuts
+     - 114 clusters a lane, 354 at the top
+     - run record spares-01

@@ -924,3 +924,45 @@ changed.
        added.
      - Review row C13: both counters saturate at 65,535 and only a reset,
        which also clears the query sets, starts them again
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that
+a later functional change can be made in metal alone. ``flow/spares`` puts
+them into the free sites of the routed lane and of the routed ECO top, moves
+no other cell, and changes no port, pin, outline, supply shape or clock
+tree. A cluster holds 25 cells: two each of ``NAND2x1``, ``NOR2x1`` and
+``INVx1``, an ``AOI21x1`` and an ``OAI21x1``, four ``AND2x2``, an
+``AND3x1``, an ``OR2x2``, an ``OR3x1``, an ``AO22x2`` (a 2:1 multiplexer
+with the cluster's inverter), an ``XOR2x1``, two each of ``BUFx2`` and
+``BUFx4``, two ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1``, all RVT. Every
+spare input, the flip-flops' clock included, is on the cluster's tie net
+``spare_CLUSTER_low``, which the TIELO drives, and every output is free. The
+spare flip-flops are on no scan chain. The spares are dont-touch and placed
+FIXED, and no stage but a metal-only change may use, size or move them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - Lane
+     - Top
+   * - every register within D of a cluster, ``|dx| + |dy|``
+     - D = 16.5 um
+     - D = 16.5 um
+   * - the logic most likely to change within D of two clusters
+     - column control, bound compare, merge
+     - command decode, ingress, collector, staging, BIST sequencing
+   * - at least 1% of the standard-cell area in spares
+     - 114 clusters, 4.2%
+     - 354 clusters, 10.1%
+   * - tie nets routed on
+     - M1 to M3
+     - M1 to M7
+
+D is the wire that the weakest spare (``OR3x1``) drives within a tenth of
+the period at SS from the median input slew of the routed lane. Run record
+spares-01 derives the mix, D and the count, and ``make check-spares`` holds
+each final layout to its plan.

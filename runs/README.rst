@@ -419,6 +419,38 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - lane-spares-01
+     - spare stage on the routed lane, first plan (76 clusters); sign-off SIGNOFF PASS, plan replaced
+     - +26.6
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 29,615 die
+   * - lane-spares-02
+     - spare stage, second plan (78 clusters); whole sign-off stopped once the spare check showed registers beyond D of a placed cluster
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29,615 die
+   * - lane-spares-03
+     - spare stage, final plan (114 clusters, 2,850 cells); sign-off SIGNOFF PASS
+     - +26.6
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 29,615 die
+   * - top-spares-01
+     - spare stage on the routed ECO top, final plan (354 clusters, 8,850 cells); sign-off SIGNOFF OPEN on the drop only
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -484,6 +516,14 @@ times and simulates scan capture. Runs lane-22, top-45 and eco1-13 are the
 clean build of release 1.2 (``release-1.2-clean-build.rst``), with the ECO
 top's views in ``handoff-03-release-views.rst`` and its CI rehearsal in
 ``ci-02-rehearsal.rst``.
+
+Runs lane-spares-01 to lane-spares-03 and top-spares-01 put spare cells
+into the routed lane and the routed ECO top (``spares-01-spare-cells.rst``,
+which also lists the trials of the stage that were not signed off), and
+``spares-02-spare-check.rst`` gives the spare check.
+``ir-03-pin-shape-term.rst`` adds the lane pin shapes' term to the shared
+drop budget, and ``capture-02-clock-gates.rst`` opens every clock gate in
+scan capture.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.

@@ -141,6 +141,17 @@ compare. Two earlier passes with the expectation split into four runs took
 3 min 21 s (seed 1) and 3 min 53 s (seed 2), and seed 2 also opens and
 closes 1,549 of 1,549 gates in 64 captures.
 
+On the spared levels of release 1.3 (``make spares-checks``: the spared
+top's and the spared lane's routed netlists against the patched top's and
+the lane's synthesized netlists, seed 1), in 3 minutes 51 seconds::
+
+  scan_capture: gates: 1549 of 1549 clock gates opened in at least one capture and closed in at least one, 0 gate states of all captures differ from the plan, 0 goals refused by the plan
+  scan_capture: flops: 41450 of 41450 gated flops clocked in at least one capture, 44379 of 62778 flops changed in at least one
+  scan_capture: PASS 64 captures, 62778 flops compared in each, 0 mismatches, 0 unknown, 1549 of 1549 clock gates opened and closed, 1620 spare flops left out
+
+The 1,620 spare flip-flops are the 708 of the top's 354 clusters and the
+228 of each lane's 114.
+
 Seen to fail
 ------------
 
@@ -186,8 +197,9 @@ read words are still forced, so their read path is not exercised in
 capture. The search runs on the routed netlists, and the synthesized
 netlists follow only through the simulation, which shows each gate in the
 same state in both. The simulation is zero-delay with one slow edge a
-capture. The spare handling was tried on copies of the netlists into which
-spare cells were written for the test, not on those of the later stage. The simulator starts compile threads
+capture. The spare handling was first tried on copies of the netlists into which
+spare cells were written for the test, and then ran on the spared levels
+above. The simulator starts compile threads
 of its own beyond ``CAPTURE_THREADS`` for a few seconds a run, so the four
 parts can briefly use more than four cores unless you hold them on four
 as above.

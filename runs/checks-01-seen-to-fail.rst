@@ -126,3 +126,25 @@ read after a clearing read::
     word 2 expected 0021004101040000 seen 0042009a01040000
     [edge 1301] MISMATCH m_axis beat differs from the model
     BENCH FAIL
+
+Release 1.3
+-----------
+
+``make check-releases`` compares 13 files of the lane, frozen top and ECO top
+with the SHA-256 sums that releases 1.1 and 1.2 signed off. With the first
+digit of the lane's final DEF changed in a copy of the sums
+(``RELEASE_SUMS=...``) it failed::
+
+    check_releases: build/lane/flow/results/asap7/spf_lane/base/6_final.def: FAILED
+    check_releases: FAIL a file differs from its release or is missing
+
+``make check-spares`` failed on six broken copies of the spared lane (a
+spare off its site grid, an output on a functional net, an input off its
+tie net, a resized spare, a cluster removed, a tie wire on M4), see run
+record spares-02. The shared drop budget's pin-shape term failed on a DEF
+without the top's arrays over one lane and on a missing current file, see
+run record ir-03. ``make scan-capture`` with 64 captures failed with one
+expected bit flipped after a capture that opened its gate, with too few
+captures (768 gates never opened), with an enable tied low, with an extra
+flip-flop and with a capture edge missing from a log, see run record
+capture-02.
