@@ -451,6 +451,22 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - lane-spares-04
+     - spared lane, sign-off, SIGNOFF PASS (clean build of commit 8a678e3, release 1.3)
+     - +26.6
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 29,615 die
+   * - top-spares-02
+     - spared top, sign-off, SIGNOFF OPEN on the drop only (clean build of commit 8a678e3, release 1.3)
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -523,7 +539,10 @@ which also lists the trials of the stage that were not signed off), and
 ``spares-02-spare-check.rst`` gives the spare check.
 ``ir-03-pin-shape-term.rst`` adds the lane pin shapes' term to the shared
 drop budget, and ``capture-02-clock-gates.rst`` opens every clock gate in
-scan capture.
+scan capture. Runs lane-spares-04 and top-spares-02 are the clean build of
+release 1.3 (``release-1.3-clean-build.rst``), with its views in
+``handoff-04-release-views.rst`` and its CI rehearsals in
+``ci-03-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
