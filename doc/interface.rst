@@ -192,7 +192,12 @@ packet.
    * - 511 to 256
      - ``payload``
 
-Other bits are ignored.
+Bits 255 to 32 are ignored. From release 1.4, bits 31 to 19 are header
+bits that must be zero, but for ``clear`` (bit 24) of ``READ_COUNTERS`` and
+``READ_STATUS``: a command beat with any other of these bits set, whatever
+its opcode, is rejected (see below). Release 1.3 and earlier ignore bits 23
+to 19 and 31 to 25, and ``clear`` of every other command, and obey such a
+command as if those bits were 0.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +241,9 @@ Other bits are ignored.
      - Returns one status beat; with ``clear`` = 1 the status fields ``malformed_slots`` and ``rejected_commands`` restart from 0 as the beat is queued (release 1.2 and later)
 
 A command with any other opcode, a ``STAGE_ACCEPT`` or ``STAGE_EDGE`` with
-``column`` above 5, or a ``STAGE_BOUNDS`` with ``index`` of ``QUERIES`` or more
-is rejected: it has no effect, does not stop the ingress, and is counted in
+``column`` above 5, a ``STAGE_BOUNDS`` with ``index`` of ``QUERIES`` or more,
+or (from release 1.4) a command with a header bit set that its opcode does not
+allow is rejected: it has no effect, does not stop the ingress, and is counted in
 the status field ``rejected_commands``. ``STAGE_MASK`` and the stopping
 commands ignore ``index`` and ``column``.
 
