@@ -179,6 +179,7 @@ layout-check-top: final-top
 -include flow/eco1/eco1.mk
 -include flow/spares/spares.mk
 -include flow/spares/check.mk
+-include flow/eco2/eco2.mk
 -include tb/capture.mk
 
 # Lay out the top on the lane's abstract and timing views

@@ -1,0 +1,115 @@
+# Functional ECO 2 of the spared top in metal only: command header bits
+
+ECO2_BUILD := $(CURDIR)/build/eco2
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/02_header_bits/*.patch))
+
+# Copy the sources and apply both changes
+# ECO 2 is made on the top that ECO 1 built, so ECO 1's patches go first.
+ECO2_SRC_STAMP := $(ECO2_SRC)/patched.sha256
+ECO2_SRC_INPUTS = $(shell find $(ECO1_COPIED) -type f | sort) $(ECO2_PATCHES)
+ECO2_SRC_COMMAND = rm -rf $(addprefix $(ECO2_SRC)/,$(ECO1_COPIED)) && mkdir -p $(ECO2_SRC) && cp -r $(ECO1_COPIED) $(ECO2_SRC)/ && \
+  for patch in $(ECO2_PATCHES); do echo "eco2: applying $$patch"; patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+.PHONY: eco2-src eco2-synth eco2-map eco2-edit eco2-route eco2-layout eco2-final eco2
+
+eco2-src: $(ECO2_SRC_STAMP)
+
+$(ECO2_SRC_STAMP): FORCE
+	$(call run_stage,patch,$(ECO2_SRC_INPUTS),$(ECO2_SRC_COMMAND))
+
+# Synthesize the changed top with the options of ECO 1's
+ECO2_SYNTH := $(ECO2_BUILD)/synth
+ECO2_NETLIST := $(ECO2_SYNTH)/spf_top.v
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(TOP_RTL))
+ECO2_SYNTH_STAMP := $(ECO2_SYNTH)/synth.sha256
+ECO2_SYNTH_COMMAND = $(SYNTH_RUN) -top spf_top -out $(ECO2_SYNTH) -sdc $(TOP_SDC) -blackbox spf_lane \
+  -block_lib "$(LANE_TIMING_VIEW)" -block_lef "$(LANE_ABSTRACT)" -files "$(ECO2_RTL)"
+
+eco2-synth: $(ECO2_SYNTH_STAMP)
+
+$(ECO2_SYNTH_STAMP): FORCE eco2-src views-lane
+	$(call run_stage,synth,$(ECO2_SRC_STAMP) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_TIMING_VIEW) $(LANE_ABSTRACT),$(ECO2_SYNTH_COMMAND))
+
+# Map the change onto spares
+# The change is written as gates of the spare kinds. Each goes onto the
+# nearest free spare of its kind, and the patched netlist must agree with the
+# changed RTL's synthesis at every register, which also gives the registers
+# that the change reaches.
+ECO2_MAP := $(ECO2_BUILD)/map
+ECO2_PATCH := eco/02_header_bits/patch.tsv
+ECO2_START := $(SPARES_TOP_RESULTS)
+ECO2_SPARE_MAP := $(ECO2_MAP)/start_spare_map.tsv
+ECO2_CELL_LIBS = $(ECO1_CELL_LIBS)
+ECO2_LEFS = $(SPARES_CHECK_TOP_LEFS)
+ECO2_MAP_STAMP := $(ECO2_MAP)/map.sha256
+ECO2_MAP_COMMAND = $(call spare_check,top,$(ECO2_START)/6_final.def,$(SPARES_CHECK_TOP_LEFS)) --map $(ECO2_SPARE_MAP) && \
+  python3 scripts/eco_spares.py --top spf_top --patch $(ECO2_PATCH) --layout $(ECO2_START)/6_final.v --new $(ECO2_NETLIST) \
+  --def $(ECO2_START)/6_final.def --spare-map $(ECO2_SPARE_MAP) --lef $(ECO2_LEFS) --lib $(ECO2_CELL_LIBS) \
+  --ignore 'scan_out*' 'u_lane*/scan_in*' --prefix eco2 --out $(ECO2_MAP)/connect.tcl --used $(ECO2_MAP)/used.tsv \
+  --nets $(ECO2_MAP)/nets.txt
+
+eco2-map: $(ECO2_MAP_STAMP)
+
+$(ECO2_MAP_STAMP): FORCE eco2-synth spares-top
+	$(call run_stage,map,$(ECO2_NETLIST) $(ECO2_START)/6_final.def $(ECO2_START)/6_final.v $(ECO2_PATCH) scripts/eco_spares.py scripts/eco_cones.py scripts/check_spares.py,$(ECO2_MAP_COMMAND))
+
+# Connect the spares on the spared top's filled database
+# The changed nets lose their wires, and the result is written as DEF for the router.
+ECO2_WORK := $(ECO2_BUILD)/flow
+ECO2_RESULTS := $(ECO2_WORK)/results/asap7/spf_top/base
+ECO2_THREADS ?= 8
+ECO2_LAYERS ?= M2-M4
+ECO2_ROUTE_LEFS = $(ECO2_LEFS)
+ECO2_EDIT_STAMP := $(ECO2_RESULTS)/edit.sha256
+ECO2_EDIT_COMMAND = mkdir -p $(ECO2_RESULTS) && \
+  ECO_START=$(ECO2_START)/6_1_fill.odb ECO_CONNECT=$(ECO2_MAP)/connect.tcl ECO_NETS=$(ECO2_MAP)/nets.txt \
+  ECO_DEF=$(ECO2_RESULTS)/6_0_connected.def $(PNR) flow/eco2/connect.tcl
+
+eco2-edit: $(ECO2_EDIT_STAMP)
+
+$(ECO2_EDIT_STAMP): FORCE eco2-map
+	$(call run_stage,connect,$(ECO2_START)/6_1_fill.odb $(ECO2_MAP)/connect.tcl $(ECO2_MAP)/nets.txt flow/eco2/connect.tcl,$(ECO2_EDIT_COMMAND))
+
+# Route the changed nets with every other wire held
+# The router works in a scratch database in which every other net is special
+# and its wires are fixed shapes, and only the changed nets' wiring is
+# spliced into the connected DEF.
+ECO2_ROUTE_STAMP := $(ECO2_RESULTS)/route.sha256
+ECO2_ROUTE_COMMAND = ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_connected.def ECO_NETS=$(ECO2_MAP)/nets.txt \
+  ECO_LAYERS=$(ECO2_LAYERS) ECO_ROUTED=$(ECO2_RESULTS)/6_0_scratch.def ECO_DRC=$(ECO2_RESULTS)/6_0_scratch_drc.rpt \
+  $(PNR_EXE) -threads $(ECO2_THREADS) -no_splash -exit flow/eco2/route.tcl && \
+  python3 scripts/def_splice.py --base $(ECO2_RESULTS)/6_0_connected.def --routed $(ECO2_RESULTS)/6_0_scratch.def \
+    --nets $(ECO2_MAP)/nets.txt --drc $(ECO2_RESULTS)/6_0_scratch_drc.rpt --out $(ECO2_RESULTS)/6_0_spliced.def && \
+  ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_spliced.def ECO_DB=$(ECO2_RESULTS)/6_1_fill.odb \
+  $(PNR) flow/eco2/database.tcl && \
+  cp $(ECO2_START)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc && cp $(ECO2_START)/6_1_fill.sdc $(ECO2_RESULTS)/5_route.sdc
+
+eco2-route: $(ECO2_ROUTE_STAMP)
+
+$(ECO2_ROUTE_STAMP): FORCE eco2-edit
+	$(call run_stage,route,$(ECO2_RESULTS)/6_0_connected.def flow/eco2/route.tcl flow/eco2/database.tcl scripts/def_splice.py,$(ECO2_ROUTE_COMMAND))
+
+eco2-layout: eco2-route
+
+# Write the final database, netlist, parasitics and GDS of the ECO 2 top
+ECO2_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(ECO2_WORK) $(ORFS_ARGS) NUM_CORES=$(ECO2_THREADS) \
+  TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(SPARES_LANE_VIEWS) LANE_GDS=$(SPARES_LANE_GDS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+ECO2_FINAL_STAMP := $(ECO2_RESULTS)/final.sha256
+ECO2_FINAL_COMMAND = $(ECO2_FLOW) do-6_final.sdc do-6_report do-gds && \
+  python3 scripts/check_via_names.py --top $(ECO2_RESULTS)/6_final.def --block $(SPARES_LANE_RESULTS)/6_final.def
+
+eco2-final: $(ECO2_FINAL_STAMP)
+
+$(ECO2_FINAL_STAMP): FORCE eco2-layout
+	$(call run_stage,final,$(ECO2_RESULTS)/6_1_fill.odb flow/top/final_report.tcl flow/top/mesh.tcl flow/top/bumps.tcl $(TOP_CONFIG) $(SPARES_LANE_GDS),$(ECO2_FINAL_COMMAND))
+
+eco2: eco2-final
+
+# Report the layers and cells that ECO 2 changed against the spared top
+.PHONY: eco2-layers
+
+eco2-layers:
+	python3 scripts/def_layers.py --before $(ECO2_START)/6_final.def --after $(ECO2_RESULTS)/6_final.def \
+	  | tee $(ECO2_BUILD)/layers.txt
