@@ -16,6 +16,11 @@ REGISTER = re.compile(r"^(SDF|DFF)")
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 PLAN_HEADER = ["name", "cell", "cluster", "kind", "x_um", "y_um"]
 MAP_COLUMNS = ["name", "cell", "cluster", "kind", "x_um", "y_um", "orientation", "level"]
+USED_COLUMNS = ["spare", "kind", "cluster", "gate", "drives", "inputs", "distance_um"]
+INPUT_PINS = {"nand2": ("A", "B"), "nor2": ("A", "B"), "and2": ("A", "B"), "or2": ("A", "B"), "xor2": ("A", "B"),
+              "inv": ("A",), "buf2": ("A",), "buf4": ("A",), "aoi21": ("A1", "A2", "B"), "oai21": ("A1", "A2", "B"),
+              "and3": ("A", "B", "C"), "or3": ("A", "B", "C"), "mux2": ("A1", "A2", "B1", "B2")}
+TIE_NET = re.compile(r"^spare_(c\d+)_low$")
 SHOWN = 8
 
 
@@ -329,6 +334,66 @@ def read_plan(path, level):
     return {"distance": float(match.group(2)), "cover": int(match.group(3)), "cells": cells}
 
 
+# Used spares
+
+def read_used(path):
+    with open(path) as handle:
+        lines = [(number, line) for number, line in enumerate(handle.read().splitlines(), 1)
+                 if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1].split("\t") != USED_COLUMNS:
+        raise CheckError(f"{path}: no header '{' '.join(USED_COLUMNS)}'")
+    rows = []
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS):
+            raise CheckError(f"{path}:{number}: unparsed '{line}'")
+        spare, kind, cluster, gate, drives, inputs, _ = fields
+        rows.append({"line": number, "spare": spare, "kind": kind, "cluster": cluster, "gate": gate, "drives": drives,
+                     "inputs": inputs.split(",") if inputs else []})
+    return rows
+
+
+def check_used(report, rows, plan):
+    """Return the used spares that the plan holds, each by its first row."""
+    used = {}
+    misses = []
+    drivers = {}
+    for row in rows:
+        name = row["spare"]
+        where = f"line {row['line']}: {name}"
+        cell = plan["cells"].get(name)
+        if cell is None:
+            misses.append(f"{where} is not in the plan")
+            continue
+        if name in used:
+            misses.append(f"{where} is used twice, first on line {used[name]['line']}")
+            continue
+        used[name] = row
+        if row["kind"] != cell["kind"]:
+            misses.append(f"{where} is planned as {cell['kind']}, the table gives {row['kind']}")
+        if row["cluster"] != cell["cluster"]:
+            misses.append(f"{where} is planned in cluster {cell['cluster']}, the table gives {row['cluster']}")
+        pins = INPUT_PINS.get(cell["kind"])
+        if pins is None:
+            misses.append(f"{where} is planned as {cell['kind']}, which the table cannot use as a gate")
+        elif len(row["inputs"]) != len(pins):
+            misses.append(f"{where} lists {len(row['inputs'])} input nets for pins {' '.join(pins)}")
+        for net in [row["drives"]] + row["inputs"]:
+            if not net or net == "-" or TIE_NET.match(net):
+                misses.append(f"{where} names '{net}' as a net")
+        if row["drives"] in drivers:
+            misses.append(f"{where} drives {row['drives']}, as {drivers[row['drives']]} does")
+        drivers.setdefault(row["drives"], name)
+    clusters = {spare_cluster(name) for name in used}
+    report.item("used table", misses, f"{len(used)} spares of {len(clusters)} clusters, each in the plan once "
+                                      f"with its kind", len(rows))
+    return used
+
+
+def spare_cluster(name):
+    return SPARE_NAME.match(name).group(1)
+
+
 # Checks
 
 def box_of(component, macros):
@@ -382,7 +447,14 @@ def check_counts(report, plan, spares):
     report.item("names and masters", misses, f"{len(plan['cells'])} planned names present with their masters")
 
 
-def check_connections(report, design, spares, clusters, macros):
+def pin_direction(design, macros, name, pin):
+    component = design["components"].get(name)
+    if component is None:
+        return None
+    return macros[component["master"]]["pins"].get(pin, {}).get("direction")
+
+
+def check_connections(report, design, spares, clusters, macros, used):
     nets = design["nets"]
     spare_pins = design["spare_pins"]
     input_misses = []
@@ -391,8 +463,16 @@ def check_connections(report, design, spares, clusters, macros):
     inputs = 0
     outputs = 0
 
-    # Hold each spare's pins to its cluster's tie net
+    # Collect the nets that each cluster's TIEHI may drive
+    high_nets = collections.defaultdict(set)
+    for name, row in used.items():
+        high_nets[spare_cluster(name)].update(row["inputs"])
+    high_driven = []
+
+    # Hold each unused spare's pins to its cluster's tie net
     for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
         cluster = spare["cluster"]
         tie_net = f"spare_{cluster}_low"
         for pin, data in macros[spare["master"]]["pins"].items():
@@ -406,6 +486,16 @@ def check_connections(report, design, spares, clusters, macros):
             elif data["direction"] == "OUTPUT" and spare["kind"] == "tielo":
                 if on != [tie_net]:
                     tie_misses.append(f"{name}/{pin} drives {', '.join(on) or 'no net'}, not {tie_net}")
+            elif data["direction"] == "OUTPUT" and spare["kind"] == "tiehi" and len(on) == 1 and on[0] in high_nets[cluster]:
+                outputs += 1
+                high_driven.append(f"{name}/{pin}")
+                drivers = [f"{other}/{other_pin}" for other, other_pin in nets[on[0]]["pins"]
+                           if pin_direction(design, macros, other, other_pin) == "OUTPUT"]
+                drivers += [f"port {port}" for port in nets[on[0]]["ports"]]
+                others = [driver for driver in drivers if driver != f"{name}/{pin}"]
+                if others:
+                    output_misses.append(f"{name}/{pin} drives {on[0]}, which {', '.join(others)} drives too")
+                say(f"{report.level}: {name}/{pin} drives {on[0]}, which the used table gives to a spare of {cluster}")
             elif data["direction"] == "OUTPUT":
                 outputs += 1
                 for net in on:
@@ -417,6 +507,49 @@ def check_connections(report, design, spares, clusters, macros):
             else:
                 input_misses.append(f"{name}/{pin} has direction {data['direction']}")
 
+    # Hold each used spare to the nets of the used table
+    used_misses = []
+    used_inputs = 0
+    for name, row in sorted(used.items()):
+        spare = spares.get(name)
+        if spare is None or spare["kind"] not in INPUT_PINS:
+            continue
+        pins = INPUT_PINS[spare["kind"]]
+        lef_inputs = {pin for pin, data in macros[spare["master"]]["pins"].items() if data["direction"] == "INPUT"}
+        if lef_inputs != set(pins):
+            used_misses.append(f"{name} ({spare['master']}) has inputs {' '.join(sorted(lef_inputs))}, "
+                               f"not {' '.join(pins)}")
+        for index, pin in enumerate(pins):
+            net = row["inputs"][index] if index < len(row["inputs"]) else None
+            on = spare_pins.get((name, pin), [])
+            used_inputs += 1
+            ties = [other for other in on if TIE_NET.match(other)]
+            if ties:
+                used_misses.append(f"{name}/{pin} is on tie net {', '.join(ties)}, the table gives {net or 'no net'}")
+            elif net is None:
+                used_misses.append(f"{name}/{pin} is on {', '.join(on) or 'no net'}, the table gives no net")
+            elif on != [net]:
+                used_misses.append(f"{name}/{pin} is on {', '.join(on) or 'no net'}, not {net}")
+            elif not nets[net]["ports"] and not any(pin_direction(design, macros, *other) == "OUTPUT"
+                                                    for other in nets[net]["pins"]):
+                used_misses.append(f"{name}/{pin} is on {net}, which nothing drives")
+
+        # Hold the output to a net that something uses
+        drives = row["drives"]
+        on = spare_pins.get((name, "Y"), [])
+        if on != [drives]:
+            used_misses.append(f"{name}/Y drives {', '.join(on) or 'no net'}, not {drives}")
+            continue
+        net = nets[drives]
+        others = len(net["pins"]) + len(net["ports"]) - 1
+        drivers = [f"{other}/{pin}" for other, pin in net["pins"] if pin_direction(design, macros, other, pin) == "OUTPUT"]
+        if not others:
+            used_misses.append(f"{name}/Y is alone on {drives}")
+        if drivers != [f"{name}/Y"]:
+            used_misses.append(f"{drives} is driven by {', '.join(drivers)}")
+        say(f"{report.level}: used {name} drives {drives} ({others} other pin{'s' if others != 1 else ''}) "
+            f"from {' '.join(row['inputs'])}")
+
     # Hold every pin named on a net to the LEF
     for (name, pin), on in sorted(spare_pins.items()):
         if name not in spares:
@@ -425,6 +558,7 @@ def check_connections(report, design, spares, clusters, macros):
             input_misses.append(f"{name}/{pin} on {', '.join(on)} is no pin of {spares[name]['master']}")
 
     # Hold each tie net to its own cluster
+    used_clusters = {spare_cluster(name) for name in used}
     for cluster in sorted(clusters):
         tie_net = f"spare_{cluster}_low"
         if tie_net not in nets:
@@ -440,16 +574,42 @@ def check_connections(report, design, spares, clusters, macros):
         if strangers:
             tie_misses.append(f"{tie_net} also holds {', '.join(strangers[:4])}"
                               f"{' and more' if len(strangers) > 4 else ''} ({len(strangers)} pins of no spare of {cluster})")
+
+        # Leave exactly the unused inputs and the TIELO where spares are used
+        if cluster in used_clusters:
+            expected = {(f"spare_{cluster}_tielo", "L")}
+            for name, spare in spares.items():
+                if spare["cluster"] == cluster and name not in used:
+                    expected.update((name, pin) for pin, data in macros[spare["master"]]["pins"].items()
+                                    if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND"))
+            held = set(net["pins"])
+            for name, pin in sorted(held - expected):
+                if name in used:
+                    tie_misses.append(f"{tie_net} holds {name}/{pin} of a used spare")
+            for name, pin in sorted(expected - held):
+                tie_misses.append(f"{tie_net} lacks {name}/{pin}")
         say(f"{report.level}: tie net {tie_net}: {len(net['pins'])} pins, driven by {', '.join(drivers) or 'nothing'}")
     for name in sorted(name for name in nets if re.match(r"spare_c\d+_low$", name)):
         if name[len("spare_"):-len("_low")] not in clusters:
             tie_misses.append(f"{name} belongs to no planned cluster")
 
-    report.item("inputs on their own tie net", input_misses, f"{inputs} input pins of {len(spares)} spares", inputs)
-    report.item("tie nets", tie_misses, f"{len(clusters)} nets, each driven by its own TIELO and holding its own cluster alone",
-                len(clusters))
-    report.item("outputs free", output_misses, f"{outputs} outputs on no net or alone on their net, none on a functional net",
-                outputs)
+    if not used:
+        report.item("inputs on their own tie net", input_misses, f"{inputs} input pins of {len(spares)} spares", inputs)
+        report.item("tie nets", tie_misses,
+                    f"{len(clusters)} nets, each driven by its own TIELO and holding its own cluster alone", len(clusters))
+        report.item("outputs free", output_misses,
+                    f"{outputs} outputs on no net or alone on their net, none on a functional net", outputs)
+        return
+    report.item("used spares", used_misses, f"{len(used)} spares, each driving its own net with other pins on it, "
+                                            f"{used_inputs} inputs on the nets of the table, none on a tie net", len(used))
+    report.item("inputs on their own tie net", input_misses,
+                f"{inputs} input pins of {len(spares) - len(used)} unused spares", inputs)
+    report.item("tie nets", tie_misses,
+                f"{len(clusters)} nets, each driven by its own TIELO and holding its own cluster alone, the "
+                f"{len(used_clusters)} tie nets of clusters with used spares holding exactly their unused inputs", len(clusters))
+    report.item("outputs free", output_misses,
+                f"{outputs} outputs of unused spares on no net or alone on their net, none on a functional net, "
+                f"{len(high_driven)} TIEHI outputs on nets of the used table", outputs)
 
 
 def check_sites(report, design, spares, macros, sites):
@@ -664,18 +824,78 @@ def check_routing(report, design, clusters, lef_vias, top_layer):
     report.item("tie net routing", misses, f"{len(clusters)} tie nets routed on M1 to {top_layer} alone", len(clusters))
 
 
-def write_map(path, design, spares, level, def_path):
+def remaining_counts(plan, used):
+    """Count the planned and used gates and flip-flops of each cluster by kind, the tie cells left out."""
+    kinds = [kind for kind in KINDS if kind not in ("tielo", "tiehi")]
+    planned = collections.defaultdict(collections.Counter)
+    taken = collections.defaultdict(collections.Counter)
+    for name, cell in plan["cells"].items():
+        if cell["kind"] in kinds:
+            planned[cell["cluster"]][cell["kind"]] += 1
+            if name in used:
+                taken[cell["cluster"]][cell["kind"]] += 1
+    return kinds, planned, taken
+
+
+def report_remaining(level, plan, used):
+    kinds, planned, taken = remaining_counts(plan, used)
+
+    # Print the count by kind
+    say(f"{level}: remaining spares by kind, tie cells left out")
+    say(f"{level}:   {'kind':<8}{'planned':>8}{'used':>6}{'remaining':>11}")
+    for kind in kinds + ["all"]:
+        total = sum(planned[cluster][kind] for cluster in planned) if kind != "all" else \
+            sum(sum(counts.values()) for counts in planned.values())
+        gone = sum(taken[cluster][kind] for cluster in taken) if kind != "all" else len(used)
+        say(f"{level}:   {kind:<8}{total:>8}{gone:>6}{total - gone:>11}")
+
+    # Print the clusters that lost spares
+    touched = sorted(cluster for cluster in taken if taken[cluster])
+    say(f"{level}: remaining spares of the {len(touched)} clusters with used spares")
+    say(f"{level}:   {'cluster':<8}{'planned':>8}{'used':>6}{'remaining':>11}  used kinds")
+    for cluster in touched:
+        total = sum(planned[cluster].values())
+        gone = sum(taken[cluster].values())
+        used_kinds = " ".join(f"{kind}" + (f" x{taken[cluster][kind]}" if taken[cluster][kind] > 1 else "")
+                              for kind in kinds if taken[cluster][kind])
+        say(f"{level}:   {cluster:<8}{total:>8}{gone:>6}{total - gone:>11}  {used_kinds}")
+    others = [cluster for cluster in planned if cluster not in touched]
+    say(f"{level}: the other {len(others)} clusters keep all {sum(sum(planned[cluster].values()) for cluster in others)} "
+        f"of their spares")
+
+
+def shown_path(path):
+    relative = os.path.relpath(path)
+    return path if relative.startswith("..") else relative
+
+
+def write_map(path, design, spares, level, def_path, used, used_path):
     units = design["units"]
-    shown = os.path.relpath(def_path) if not os.path.relpath(def_path).startswith("..") else def_path
+    source = shown_path(def_path) + (f" and {shown_path(used_path)}" if used_path else "")
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         handle.write(f"# Spare cells of {design['name']}, generated by scripts/check_spares.py (make handoff-spares) "
-                     f"from {shown}; do not edit\n")
-        handle.write("\t".join(MAP_COLUMNS) + "\n")
+                     f"from {source}; do not edit\n")
+        handle.write("\t".join(MAP_COLUMNS + (["used", "drives"] if used_path else [])) + "\n")
         for name, spare in sorted(spares.items(), key=lambda item: (item[1]["cluster"], item[0])):
             _, x, y, orient = design["components"][name]["place"]
             row = [name, spare["master"], spare["cluster"], spare["kind"], f"{x / units:.3f}", f"{y / units:.3f}", orient, level]
+            if used_path:
+                row += ["yes", used[name]["drives"]] if name in used else ["no", "-"]
             handle.write("\t".join(row) + "\n")
+
+
+def write_remaining(path, design, plan, used, def_path, used_path):
+    kinds, planned, taken = remaining_counts(plan, used)
+    source = shown_path(def_path) + (f" and {shown_path(used_path)}" if used_path else "")
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(f"# Remaining spare cells of {design['name']} by cluster and kind, tie cells left out, generated by "
+                     f"scripts/check_spares.py (make handoff-spares) from {source}; do not edit\n")
+        handle.write("\t".join(["cluster"] + kinds + ["total"]) + "\n")
+        for cluster in sorted(planned):
+            counts = [planned[cluster][kind] - taken[cluster][kind] for kind in kinds]
+            handle.write("\t".join([cluster] + [str(count) for count in counts + [sum(counts)]]) + "\n")
 
 
 def main():
@@ -687,12 +907,15 @@ def main():
     parser.add_argument("--focus", nargs="*", default=[], help="name patterns of the focus logic, as planned")
     parser.add_argument("--map", help="spare map written when every check passes")
     parser.add_argument("--tie-top-layer", required=True, help="highest layer that a tie net may use, such as M3")
+    parser.add_argument("--used", help="table of the spares that a metal-only change used")
+    parser.add_argument("--remaining", help="count of the remaining spares by cluster and kind, written when every check passes")
     args = parser.parse_args()
     level = args.level
 
-    # Drop a map of an earlier layout before the check can fail
-    if args.map and os.path.exists(args.map):
-        os.remove(args.map)
+    # Drop the files of an earlier layout before the check can fail
+    for path in (args.map, args.remaining):
+        if path and os.path.exists(path):
+            os.remove(path)
 
     try:
         say(f"{level}: reading {len(args.lef)} LEFs")
@@ -705,6 +928,10 @@ def main():
         for cluster in clusters:
             if f"spare_{cluster}_tielo" not in plan["cells"]:
                 raise CheckError(f"{args.plan}: cluster {cluster} has no TIELO")
+        used_rows = []
+        if args.used:
+            used_rows = read_used(args.used)
+            say(f"{level}: used table {args.used}: {len(used_rows)} rows")
         design = read_def(args.def_path)
         components = design["components"]
         say(f"{level}: {design['name']}: {len(components)} components, {len(design['rows'])} rows, "
@@ -730,10 +957,13 @@ def main():
 
         report = Report(level)
         check_counts(report, plan, spares)
-        check_connections(report, design, spares, clusters, macros)
+        used = check_used(report, used_rows, plan) if args.used else {}
+        check_connections(report, design, spares, clusters, macros, used)
         check_reach(report, design, spares, plan, macros, args.focus)
         check_sites(report, design, spares, macros, sites)
         check_routing(report, design, clusters, lef_vias, args.tie_top_layer)
+        if args.used:
+            report_remaining(level, plan, used)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         say(f"FAIL {level}, the check could not run: {type(error).__name__}: {error}")
         return 1
@@ -742,10 +972,17 @@ def main():
         say(f"FAIL {level}, {len(report.failed)} checks missed: {', '.join(report.failed)} ({args.def_path})")
         return 1
     if args.map:
-        write_map(args.map, design, spares, level, args.def_path)
+        write_map(args.map, design, spares, level, args.def_path, used, args.used)
         say(f"{level}: wrote {args.map}")
-    say(f"PASS {level}, {len(spares)} spares in {len(clusters)} clusters as planned, tied, free and legally placed "
-        f"({args.def_path})")
+    if args.remaining:
+        write_remaining(args.remaining, design, plan, used, args.def_path, args.used)
+        say(f"{level}: wrote {args.remaining}")
+    if args.used:
+        say(f"PASS {level}, {len(spares)} spares in {len(clusters)} clusters as planned, {len(used)} used as the table "
+            f"gives, the others tied and free, all legally placed ({args.def_path})")
+    else:
+        say(f"PASS {level}, {len(spares)} spares in {len(clusters)} clusters as planned, tied, free and legally placed "
+            f"({args.def_path})")
     return 0
 
 
