@@ -299,17 +299,21 @@ scan-shift:
 # Prove the routed top equal to the RTL
 # The lanes are compared at their pins as boxes with the lane's timing view, and are proved at their own level. As for the lane, scan is held off and the chain outputs are taken out of both designs.
 TOP_EQUIV = $(shell readlink -f $(TOP_BUILD))/equiv
-TOP_EQUIV_LIBS = $(LANE_EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(LANE_VIEWS)/spf_lane_SS.lib
+TOP_EQUIV_NETLIST = $(TOP_RESULTS)/6_final.v
+TOP_EQUIV_RTL = $(TOP_RTL)
+TOP_EQUIV_STAGES = $(TOP_SYNTH)/stages
+TOP_EQUIV_LANE_VIEWS = $(LANE_VIEWS)
+TOP_EQUIV_LIBS = $(LANE_EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TOP_EQUIV_LANE_VIEWS)/spf_lane_SS.lib
 
 .PHONY: equiv-top
 
 equiv-top: final-top
 	rm -rf $(TOP_EQUIV)
 	mkdir -p $(TOP_EQUIV)/inputs
-	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/inputs/stages
-	$(call equiv_ref,spf_top,$(TOP_EQUIV)/inputs/rtl.v,$(TOP_RTL),$(TOP_EQUIV_LIBS),spf_lane,scan_out) > $(TOP_EQUIV)/reference.log 2>&1
+	cp -r $(TOP_EQUIV_STAGES) $(TOP_EQUIV)/inputs/stages
+	$(call equiv_ref,spf_top,$(TOP_EQUIV)/inputs/rtl.v,$(TOP_EQUIV_RTL),$(TOP_EQUIV_LIBS),spf_lane,scan_out) > $(TOP_EQUIV)/reference.log 2>&1
 	sed -e '/^ *scan_in,$$/{N;s/,\n *scan_out);/);/}' -e 's/^ *output \[75:0\] scan_out;/ wire [75:0] scan_out;/' \
-	  $(TOP_RESULTS)/6_final.v > $(TOP_EQUIV)/inputs/routed.v
+	  $(TOP_EQUIV_NETLIST) > $(TOP_EQUIV)/inputs/routed.v
 	! grep -q 'output.*scan_out' $(TOP_EQUIV)/inputs/routed.v
 	$(call equiv_job,spf_top,inputs/rtl.v,inputs/routed.v,$(TOP_EQUIV_LIBS),inputs/stages,clk,scan_en:0) > $(TOP_EQUIV)/job.yaml
 	cd $(TOP_EQUIV) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
@@ -428,6 +432,6 @@ RELEASE_SUMS ?= runs/release-sums.sha256
 check-releases:
 	@sha256sum --check --strict $(RELEASE_SUMS) | sed 's/^/check_releases: /'; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status -eq 0 ]; then echo "check_releases: PASS $$(wc -l < $(RELEASE_SUMS)) files equal to releases 1.1 and 1.2"; \
+	if [ $$status -eq 0 ]; then echo "check_releases: PASS $$(wc -l < $(RELEASE_SUMS)) files equal to releases 1.1, 1.2 and 1.3"; \
 	else echo "check_releases: FAIL a file differs from its release or is missing"; fi; \
 	exit $$status

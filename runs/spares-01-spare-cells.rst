@@ -275,8 +275,8 @@ What changed
      - 101.3 mW, then 101.3 mW
      - 522.3 mW, then 522.3 mW
    * - cells added, moved; nets rerouted (sign-off frozen check; goals)
-     - 2,736, 0; 301 (at most 2,850, 0; 456)
-     - 8,496, 0; 1,327 (at most 8,850, 0; 1,416)
+     - 2,736, 0; 301 (at most 2,736, 0; 456)
+     - 8,496, 0; 1,327 (at most 8,496, 0; 1,416)
    * - layers of the rerouted nets
      - M1 to M6; the 114 tie nets on M1 to M3, and 26, 3 and 1 neighbours on M4, M5 and M6
      - M1 to M6; of the 354 tie nets 48 stay on M1 to M3, 304 reach M4, one M5 and one M6; 1,063 rerouted nets touch M4, 53 M5 and 15 M6
@@ -288,8 +288,14 @@ The goals are the plan's cell count and, for the nets, each cluster's tie
 net and at most three neighbours that the router reroutes to clear its own
 violations; the first runs rerouted 1.9 to 2.9 neighbours a cluster. The
 sign-off command's frozen check counts one cell a cluster fewer than the
-stage added (2,736 of 2,850 and 8,496 of 8,850); which cell it leaves out
-was not found. ``make check-spares`` counts every one of them.
+stage added (2,736 of 2,850 and 8,496 of 8,850). The cell it leaves out is
+each cluster's free TIEHI: the netlist that the check writes of the final
+layout lists it with no connection (``TIEHIx1_ASAP7_75t_R spare_c00_tiehi ();``),
+as it lists fill and decap cells, and 354 and 114 are the top's and the
+lane's cluster counts. The goals were first set at 25 cells a cluster and
+are now 24 a cluster, the cells that the check counts (8,496 and 2,736);
+the TIEHI cells are placed all the same. ``make check-spares`` counts every
+one of them.
 
 Lane setup rose by 0.9 ps and hold by 0.1 ps, with ``cfg_bound[6]`` to
 ``bound_in[6]`` as the worst setup path. Which of the 187 rerouted

@@ -77,11 +77,13 @@ except = ["spare_*_flop_*"]
 reason = "spare cells and their tie nets are added to the routed lane, and no cell of the start layout may move or change. The spare flip-flops are listed because the check counts them as added clock sinks, though their clock pins are tied low"
 
 # Size of the spare stage
-# The plan's 114 clusters of 25 cells each, and for each cluster its tie net and at most three
-# neighbouring nets that the router reroutes to clear its own violations (run record spares-01).
+# The plan's 114 clusters of 25 cells each, of which the check counts 24: it counts a cell
+# with a connected pin, and lists each cluster's free TIEHI without a connection, as it lists fill
+# and decap cells. For each cluster its tie net and at most three neighbouring nets that the
+# router reroutes to clear its own violations (run record spares-01).
 [[goal]]
 figure = "cells_added"
-max = 2850
+max = 2736
 
 [[goal]]
 figure = "cells_moved"

@@ -62,8 +62,8 @@ reason = "bits 128k+127 to 128k+120 of a beat are ignored in slots 0, 1 and 3 (P
 
 # The ECO top of release 1.2 with spare cells
 # The spare stage adds clusters of tied spare cells in free sites of the
-# routed ECO top, and routes their tie nets on M2 and M3. The lanes are the
-# spared lane.
+# routed ECO top, and routes their tie nets from M2 up to M7 where the router
+# needs it (304 of the 354 reach M4). The lanes are the spared lane.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -71,11 +71,13 @@ except = ["spare_*_flop_*"]
 reason = "spare cells and their tie nets are added to the routed ECO top, and no cell of the start layout may move or change. The spare flip-flops are listed because the check counts them as added clock sinks, though their clock pins are tied low"
 
 # Size of the spare stage
-# The plan's 354 clusters of 25 cells each, and for each cluster its tie net and at most three
-# neighbouring nets that the router reroutes to clear its own violations (run record spares-01).
+# The plan's 354 clusters of 25 cells each, of which the check counts 24: it counts a cell
+# with a connected pin, and lists each cluster's free TIEHI without a connection, as it lists fill
+# and decap cells. For each cluster its tie net and at most three neighbouring nets that the
+# router reroutes to clear its own violations (run record spares-01).
 [[goal]]
 figure = "cells_added"
-max = 8850
+max = 8496
 
 [[goal]]
 figure = "cells_moved"

@@ -191,9 +191,11 @@ foreach name $spares {
   $inst setPlacementStatus FIRM
 }
 
-# Route the tie nets on the lowest layers
-# Only the new nets are open, so the incremental route touches nothing else,
-# and a change that cuts a tie works on these layers alone.
+# Route the tie nets on the level's tie layers
+# Only the new nets are open, so the incremental route touches nothing else.
+# The lane's tie nets stay on M2 and M3. The top's take up to M7 where the
+# router needs it, and 304 of them reach M4, so a change that cuts a tie at
+# the top rewrites the layers that its tie net uses.
 set_routing_layers -signal $::env(SPARE_TIE_LAYERS)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_spares_drc.rpt -verbose 1
