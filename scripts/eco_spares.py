@@ -203,8 +203,10 @@ def main():
         move["old"] = layout.resolve(layout.pins[instance][pin])
 
     # Place each gate at the middle of what it connects to
-    # Gates that touch only other gates of the change take their neighbours'
-    # places, so a few rounds settle every gate.
+    # A gate that drives a moved pin sits at the cell that it drives, which is
+    # where the change joins the critical logic. Gates that touch only other
+    # gates of the change take their neighbours' places, so a few rounds
+    # settle every gate.
     sizes = read_sizes(args.lef)
     places = read_components(args.def_path, sizes)
 
@@ -224,8 +226,16 @@ def main():
         if move["instance"] in places:
             anchors[outputs[move["net"]]["name"]].append(places[move["instance"]])
     position = {}
+    pinned = {}
+    for move in moves:
+        if move["instance"] in places:
+            pinned.setdefault(outputs[move["net"]]["name"], []).append(places[move["instance"]])
+    for name, points in pinned.items():
+        position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     for _ in range(8):
         for gate in gates:
+            if gate["name"] in pinned:
+                continue
             points = list(anchors[gate["name"]])
             for net in gate["nets"]:
                 if net in outputs and outputs[net]["name"] in position:

@@ -71,9 +71,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "bas
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Size of the change
-# No cell is added or moved. The nets rerouted are the change's own: its 17
+# No cell is added or moved. The nets rerouted are the change's own: its 14
 # new nets, the 20 existing nets whose pins it changes, and the tie nets of
-# the 13 clusters whose spares it uses (run record eco2-01).
+# the 11 clusters whose spares it uses (run record eco2-01).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -84,4 +84,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 45

@@ -113,3 +113,59 @@ eco2: eco2-final
 eco2-layers:
 	python3 scripts/def_layers.py --before $(ECO2_START)/6_final.def --after $(ECO2_RESULTS)/6_final.def \
 	  | tee $(ECO2_BUILD)/layers.txt
+
+# Prove the routed ECO 2 top equal to the patched RTL
+# As for the top, the spared lanes are compared at their pins with their own timing view.
+.PHONY: equiv-eco2
+
+equiv-eco2: eco2
+	$(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(shell readlink -f $(ECO2_BUILD))/equiv \
+	  TOP_EQUIV_NETLIST=$(ECO2_RESULTS)/6_final.v TOP_EQUIV_RTL="$(ECO2_RTL)" TOP_EQUIV_STAGES=$(ECO2_SYNTH)/stages \
+	  TOP_EQUIV_LANE_VIEWS=$(SPARES_LANE_VIEWS)
+
+# Run the project's own checks on the ECO 2 top
+# Each reads the ECO 2 top's sign-off run, netlists and layout with the spared lane's, into folders of its own.
+ECO2_RUN = $(SIGNOFF_RUNS)/spf_top_eco2
+
+.PHONY: eco2-checks
+
+eco2-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing $(SPARES_LANE_ARGS) FLAT_TOP_RUN=$(ECO2_RUN) \
+	  FLAT_WORK=$(SIGNOFF_RUNS)/flat-eco2 || failed=1; \
+	$(MAKE) --no-print-directory check-targets $(SPARES_LANE_ARGS) CHECK_TOP_RUN=$(ECO2_RUN) || failed=1; \
+	$(MAKE) --no-print-directory drop-check $(SPARES_LANE_ARGS) DROP_TOP_RUN=$(ECO2_RUN) \
+	  DROP_DEF=$(ECO2_RESULTS)/6_final.def DROP_WORK=$(SIGNOFF_RUNS)/drop-eco2 || failed=1; \
+	$(call check_floorplan,top,$(ECO2_RESULTS)/6_final.def,$(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef \
+	  $(SPARES_LANE_VIEWS)/spf_lane.lef,flow/top/config.mk,$(TOP_BUILD)/scan/spf_top_scan_map.tsv) || failed=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(ECO2_SRC) XCHECK_LOG=$(SIM_BUILD)/eco2/xcheck.log || failed=1; \
+	$(MAKE) --no-print-directory scan-shift $(SPARES_LANE_ARGS) TOP_FINAL_NETLIST=$(ECO2_RESULTS)/6_final.v \
+	  SCAN_BUILD=$(SIM_BUILD)/eco2/scan || failed=1; \
+	$(MAKE) --no-print-directory scan-capture CAPTURE_TOP_ROUTED=$(ECO2_RESULTS)/6_final.v \
+	  CAPTURE_LANE_ROUTED=$(SPARES_LANE_RESULTS)/6_final.v CAPTURE_TOP_SYNTH=$(ECO2_NETLIST) \
+	  CAPTURE_MACROS="$(wildcard $(ECO2_SRC)/sim/macros/*.sv)" CAPTURE_BUILD=$(SIM_BUILD)/eco2/capture || failed=1; \
+	$(MAKE) --no-print-directory check-spares-eco2 || failed=1; \
+	$(MAKE) --no-print-directory equiv-eco2 || failed=1; \
+	$(MAKE) --no-print-directory eco2-layers || failed=1; \
+	test $$failed -eq 0
+
+# Check ECO 2 in CI
+# The patched bench runs on the patched RTL, and the ECO 2 top gets the layout checks, its equivalence with the
+# patched synthesis and the frozen check.
+.PHONY: check-eco2-function layout-check-eco2
+
+check-eco2-function: eco2-src
+	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_CI)/eco2-function
+
+layout-check-eco2: eco2
+	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen \
+	  --out $(SIGNOFF_CI)/eco2-layout
+
+# Draw the ECO 2 top with the spares that it uses in red
+.PHONY: picture-eco2
+
+picture-eco2:
+	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(ECO2_RESULTS)/6_final.def \
+	  --lane-def $(SPARES_LANE_RESULTS)/6_final.def --lane-lef $(SPARES_LANE_VIEWS)/spf_lane.lef \
+	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --mark-new $(ECO2_START)/6_final.def \
+	  --out $(CURDIR)/doc/images/eco2.png
