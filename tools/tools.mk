@@ -18,6 +18,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) -platform $(PLATFORM_DIR) -threads $(SYNTH_
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
+# Run a layout script with a given number of threads (threads)
+pnr_threads = $(PNR_EXE) -threads $(1) -no_splash -exit
+
 # Settings that the layout's own ECO scripts source before their repairs
 PNR_ECO_SETTINGS ?= $(CURDIR)/tools/pnr_eco.tcl
 
