@@ -49,8 +49,8 @@ endef
 
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
-CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan equiv-top check-eco1-function \
-  layout-check-spares-lane equiv-spares-lane layout-check-spares-top check-spares-built
+CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan equiv-top check-eco2-function \
+  layout-check-spares-lane equiv-spares-lane layout-check-eco2 check-spares-built
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif
@@ -215,8 +215,9 @@ check-floorplan-top: place-top
 
 # Sign off every level, then run the project's own checks
 # Each level is judged whole, the lane first because the top's levels check reads its verdict. A failure stops nothing here: every check runs, and the target fails at the end if any did.
-# signoff builds every earlier database and shows it equal to its release, then signs off the spared lane and the spared
-# top that are handed over; signoff-earlier signs off the lane, the frozen top and the ECO top of releases 1.1 and 1.2 again.
+# signoff builds every earlier database and shows it equal to its release, then signs off the spared lane and the ECO 2
+# top that are handed over; signoff-earlier signs off the lane, the frozen top, the ECO top and the spared top of
+# releases 1.1 to 1.3 again.
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 FLAT_MODES := func bist shift capture
 FLAT_CORNERS := SS FF
@@ -226,19 +227,20 @@ TOP_CAPTURE_SDC := $(CURDIR)/constraints/spf_top_capture.sdc
 
 signoff:
 	@failed=0; \
-	$(MAKE) final-lane views-lane final-top eco1 spares || failed=1; \
+	$(MAKE) final-lane views-lane final-top eco1 spares eco2 || failed=1; \
 	$(MAKE) check-releases || failed=1; \
 	$(SIGNOFF) run signoff/spf_lane_spares.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane_spares || failed=1; \
-	$(SIGNOFF) run signoff/spf_top_spares.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_spares || failed=1; \
-	$(MAKE) spares-checks || failed=1; \
+	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_eco2 || failed=1; \
+	$(MAKE) eco2-checks || failed=1; \
 	test $$failed -eq 0
 
 signoff-earlier:
 	@failed=0; \
-	$(MAKE) final-lane views-lane final-top eco1 || failed=1; \
+	$(MAKE) final-lane views-lane final-top eco1 spares || failed=1; \
 	$(SIGNOFF) run signoff/spf_lane.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_lane || failed=1; \
 	$(SIGNOFF) run signoff/spf_top.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top || failed=1; \
 	$(SIGNOFF) run signoff/spf_top_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_eco1 || failed=1; \
+	$(SIGNOFF) run signoff/spf_top_spares.toml -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_RUNS)/spf_top_spares || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) check-targets || failed=1; \
 	$(MAKE) drop-check || failed=1; \
@@ -247,6 +249,7 @@ signoff-earlier:
 	$(MAKE) scan-shift || failed=1; \
 	$(MAKE) scan-capture || failed=1; \
 	$(MAKE) eco1-checks || failed=1; \
+	$(MAKE) spares-checks || failed=1; \
 	test $$failed -eq 0
 
 # Time the top flat over all four lane placements
@@ -398,33 +401,36 @@ ci:
 
 # Hand-off views for chip integration
 # Each part builds its own folders under build/handoff after the sign-off runs. The levels that are handed over are
-# the spared lane and the spared top of release 1.3, the ECO top of release 1.2 with spare cells, with their layouts,
-# sign-off runs, flat timing, drop stand-in and the ECO's patched sources.
+# the spared lane of release 1.3 and the ECO 2 top of release 1.4, the spared top with functional ECO 2 in metal
+# only, with their layouts, sign-off runs, flat timing, drop stand-in, the ECOs' patched sources, the spares that
+# ECO 2 used and the masks that it changed.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_PARTS :=
 HANDOFF_LANE_RESULTS ?= $(SPARES_LANE_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(SPARES_LANE_VIEWS)
 HANDOFF_LANE_NETLIST ?= $(HANDOFF_LANE_RESULTS)/6_final.v
 HANDOFF_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane_spares
-HANDOFF_TOP_RESULTS ?= $(SPARES_TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(ECO2_RESULTS)
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RESULTS)/6_final.v
-HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top_spares
-HANDOFF_FLAT ?= $(SIGNOFF_RUNS)/flat-spares
-HANDOFF_DROP ?= $(SIGNOFF_RUNS)/drop-spares
-HANDOFF_TOP_SRC ?= $(ECO1_SRC)
-HANDOFF_TOP_DESIGN ?= designs/spf_top_eco1.json
+HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top_eco2
+HANDOFF_FLAT ?= $(SIGNOFF_RUNS)/flat-eco2
+HANDOFF_DROP ?= $(SIGNOFF_RUNS)/drop-eco2
+HANDOFF_TOP_SRC ?= $(ECO2_SRC)
+HANDOFF_TOP_DESIGN ?= designs/spf_top_eco2.json
+HANDOFF_SPARES_TOP_USED ?= $(ECO2_MAP)/used.tsv
 -include scripts/handoff/views.mk
 -include scripts/handoff/maps.mk
 -include scripts/handoff/bist.mk
 -include scripts/handoff/spares.mk
+-include scripts/handoff/masks.mk
 
 .PHONY: handoff
 
 handoff: $(HANDOFF_PARTS)
 
 # Show that the earlier releases rebuild byte for byte
-# runs/release-sums.sha256 holds the SHA-256 of the lane, frozen top and ECO top files that releases 1.1 and 1.2
-# signed off; a rebuild must give each of them again.
+# runs/release-sums.sha256 holds the SHA-256 of the lane, frozen top, ECO top and spared lane and top files that
+# releases 1.1 to 1.3 signed off; a rebuild must give each of them again.
 .PHONY: check-releases
 
 RELEASE_SUMS ?= runs/release-sums.sha256

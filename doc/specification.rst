@@ -903,8 +903,11 @@ it is made as an ECO: its RTL, model and testbench changes are patches under
 ``eco/``, which ``make`` applies to a copy of the sources in ``build/``, so
 the frozen sources and the release 1.1 database still rebuild unchanged. The
 patched RTL is synthesized as the frozen top was, and ``flow/eco1`` takes the
-changed logic cones into the frozen top's routed database. The lanes are not
-changed.
+changed logic cones into the frozen top's routed database. From release 1.4
+a change is made in metal alone: ``flow/eco2`` maps it onto the spare cells
+of the spared top (see Spare cells) and routes only the nets that it
+changes. The patches of each ECO apply after those of the ECOs before it.
+The lanes are not changed.
 
 .. list-table::
    :header-rows: 1
@@ -924,6 +927,16 @@ changed.
        added.
      - Review row C13: both counters saturate at 65,535 and only a reset,
        which also clears the query sets, starts them again
+   * - 2 (``eco/02_header_bits``)
+     - 1.4
+     - A command beat with any of bits 31 to 19 set, but for ``clear`` on
+       ``READ_COUNTERS`` and ``READ_STATUS``, is rejected (see
+       *Pauraque-SPF interface*, Command beats). The ingress takes such a
+       beat in with opcode bit 7 set, so it stops nothing and the decoder
+       rejects and counts it as an unknown opcode. Made in metal alone on 14
+       spare cells; no flip-flop is added.
+     - Review row C16: release 1.3 obeys a command with header bits set as if
+       they were clear, so those bits cannot carry later options
 
 Spare cells
 -----------

@@ -78,7 +78,7 @@ $(ECO2_EDIT_STAMP): FORCE eco2-map
 ECO2_ROUTE_STAMP := $(ECO2_RESULTS)/route.sha256
 ECO2_ROUTE_COMMAND = ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_connected.def ECO_NETS=$(ECO2_MAP)/nets.txt \
   ECO_LAYERS=$(ECO2_LAYERS) ECO_ROUTED=$(ECO2_RESULTS)/6_0_scratch.def ECO_DRC=$(ECO2_RESULTS)/6_0_scratch_drc.rpt \
-  $(PNR_EXE) -threads $(ECO2_THREADS) -no_splash -exit flow/eco2/route.tcl && \
+  $(call pnr_threads,$(ECO2_THREADS)) flow/eco2/route.tcl && \
   python3 scripts/def_splice.py --base $(ECO2_RESULTS)/6_0_connected.def --routed $(ECO2_RESULTS)/6_0_scratch.def \
     --nets $(ECO2_MAP)/nets.txt --drc $(ECO2_RESULTS)/6_0_scratch_drc.rpt --out $(ECO2_RESULTS)/6_0_spliced.def && \
   ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_spliced.def ECO_DB=$(ECO2_RESULTS)/6_1_fill.odb \
