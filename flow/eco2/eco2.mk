@@ -74,21 +74,35 @@ $(ECO2_EDIT_STAMP): FORCE eco2-map
 # Route the changed nets with every other wire held
 # The router works in a scratch database in which every other net is special
 # and its wires are fixed shapes, and only the changed nets' wiring is
-# spliced into the connected DEF.
+# spliced into the connected DEF. The spliced layout is checked around the
+# changed nets with every wire a regular one; a violation on a changed net
+# becomes a blockage for the next round.
 ECO2_ROUTE_STAMP := $(ECO2_RESULTS)/route.sha256
-ECO2_ROUTE_COMMAND = ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_connected.def ECO_NETS=$(ECO2_MAP)/nets.txt \
-  ECO_LAYERS=$(ECO2_LAYERS) ECO_ROUTED=$(ECO2_RESULTS)/6_0_scratch.def ECO_DRC=$(ECO2_RESULTS)/6_0_scratch_drc.rpt \
-  $(call pnr_threads,$(ECO2_THREADS)) flow/eco2/route.tcl && \
+ECO2_ROUTE_ROUNDS ?= 4
+ECO2_BLOCKAGES = $(ECO2_RESULTS)/6_0_blockages.txt
+ECO2_ROUTE_ROUND = ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_connected.def ECO_NETS=$(ECO2_MAP)/nets.txt \
+  ECO_LAYERS=$(ECO2_LAYERS) ECO_BLOCKAGES=$(ECO2_BLOCKAGES) ECO_ROUTED=$(ECO2_RESULTS)/6_0_scratch.def \
+  ECO_DRC=$(ECO2_RESULTS)/6_0_scratch_drc.rpt $(call pnr_threads,$(ECO2_THREADS)) flow/eco2/route.tcl && \
   python3 scripts/def_splice.py --base $(ECO2_RESULTS)/6_0_connected.def --routed $(ECO2_RESULTS)/6_0_scratch.def \
     --nets $(ECO2_MAP)/nets.txt --drc $(ECO2_RESULTS)/6_0_scratch_drc.rpt --out $(ECO2_RESULTS)/6_0_spliced.def && \
   ECO_LEFS="$(ECO2_ROUTE_LEFS)" ECO_DEF=$(ECO2_RESULTS)/6_0_spliced.def ECO_DB=$(ECO2_RESULTS)/6_1_fill.odb \
-  $(PNR) flow/eco2/database.tcl && \
+    ECO_NETS=$(ECO2_MAP)/nets.txt ECO_CHECK=$(ECO2_RESULTS)/6_0_check.rpt $(PNR) flow/eco2/database.tcl
+ECO2_ROUTE_COMMAND = rm -f $(ECO2_BLOCKAGES) && \
+  for round in $$(seq 1 $(ECO2_ROUTE_ROUNDS)); do \
+    echo "eco2: route, round $$round"; \
+    { $(ECO2_ROUTE_ROUND); } || exit 1; \
+    python3 scripts/eco_drc.py --report $(ECO2_RESULTS)/6_0_check.rpt --nets $(ECO2_MAP)/nets.txt \
+      --blockages $(ECO2_BLOCKAGES); status=$$?; \
+    [ $$status -eq 0 ] && break; \
+    [ $$status -eq 3 ] || exit 1; \
+    [ $$round -lt $(ECO2_ROUTE_ROUNDS) ] || { echo "eco2: violations on changed nets after $$round rounds"; exit 1; }; \
+  done && \
   cp $(ECO2_START)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc && cp $(ECO2_START)/6_1_fill.sdc $(ECO2_RESULTS)/5_route.sdc
 
 eco2-route: $(ECO2_ROUTE_STAMP)
 
 $(ECO2_ROUTE_STAMP): FORCE eco2-edit
-	$(call run_stage,route,$(ECO2_RESULTS)/6_0_connected.def flow/eco2/route.tcl flow/eco2/database.tcl scripts/def_splice.py,$(ECO2_ROUTE_COMMAND))
+	$(call run_stage,route,$(ECO2_RESULTS)/6_0_connected.def flow/eco2/route.tcl flow/eco2/database.tcl scripts/def_splice.py scripts/eco_drc.py,$(ECO2_ROUTE_COMMAND))
 
 eco2-layout: eco2-route
 

@@ -51,6 +51,21 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as $shapes fixed shapes, [dict size $changed] nets to route"
 
+# Keep the changed nets out of the places that an earlier round left in violation
+set blocked 0
+if {[file exists $::env(ECO_BLOCKAGES)]} {
+  set handle [open $::env(ECO_BLOCKAGES)]
+  set units [$block getDbUnitsPerMicron]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+    incr blocked
+  }
+  close $handle
+}
+puts "eco: $blocked blockages from earlier rounds"
+
 # Route the changed nets
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -verbose
