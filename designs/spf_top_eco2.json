@@ -50,11 +50,11 @@
       "+test=swap",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_lane2.g_column[3].u_column.u_edge_ram +stuck_bit=5",
-      "+test=readback,status_clear",
-      "+test=after_stop",
+      "+test=readback,status_clear,header_saturation",
+      "+test=after_stop,header_flow,header_back_to_back",
       "+test=backpressure",
-      "+test=malformed",
-      "+test=reset_traffic",
+      "+test=malformed,header_bits,header_clear",
+      "+test=reset_traffic,header_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +seed=1",
       "+test=bist_fault +stuck_macro=u_macro +stuck_bit=0 +stuck0_macro=g_column[0],g_column[2],g_column[4] +stuck0_bit=0"

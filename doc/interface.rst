@@ -345,10 +345,11 @@ then restart from 0 at the edge at which that beat enters the output queue.
 The beat reports exactly the malformed slots and rejected commands of the
 beats accepted before the command, a saturated count reading 65,535, and the
 next status beat reports exactly those of the beats accepted after it. A
-status read with ``clear`` = 0, the status beat of a ``BIST`` command (whatever
-its ``clear`` bit) and ``READ_COUNTERS`` leave both counts unchanged. In
-release 1.1 the ``clear`` bit of ``READ_STATUS`` is ignored, and only a reset
-clears the two counts.
+status read with ``clear`` = 0, the status beat of a ``BIST`` command and
+``READ_COUNTERS`` leave both counts unchanged. In releases 1.2 and 1.3 a
+``BIST`` with ``clear`` = 1 runs as one with ``clear`` = 0; from release 1.4
+it is rejected (see `Command beats`_). In release 1.1 the ``clear`` bit of
+``READ_STATUS`` is ignored, and only a reset clears the two counts.
 
 Match counters
 --------------

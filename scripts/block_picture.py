@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--mark-new", help="DEF of an earlier layout: cells that it lacks are drawn in red")
+    parser.add_argument("--mark-listed", help="table whose first column names the cells to draw in red, such as the used spares")
     args = parser.parse_args()
     args.lef = [os.path.abspath(path) for path in args.lef]
     args.lane_lef = os.path.abspath(args.lane_lef)
@@ -283,6 +284,30 @@ def main():
         report(f"{regions[MARKED].count()} cells not in {args.mark_new}")
         if regions[MARKED].count() == 0:
             return fail(f"no cell of {args.top_def} is new against {args.mark_new}")
+
+    # Find the cells that a table names
+    if args.mark_listed:
+        listed = set()
+        with open(args.mark_listed) as handle:
+            for line in handle:
+                fields = line.split("\t")
+                if line.startswith("#") or not fields[0].strip() or fields[0] in ("spare", "name"):
+                    continue
+                listed.add(fields[0].strip())
+        if not listed:
+            return fail(f"{args.mark_listed} names no cell")
+        margin = int(MARK_MARGIN / layout.dbu)
+        regions[MARKED] = kdb.Region()
+        found = set()
+        for instance in top.each_inst():
+            name = str(instance.property("name") or "").replace("\\", "")
+            if name in listed:
+                regions[MARKED].insert(instance.bbox().enlarged(margin, margin))
+                found.add(name)
+        report(f"{len(found)} of the {len(listed)} cells of {args.mark_listed} marked")
+        if found != listed:
+            return fail(f"{len(listed - found)} cells of {args.mark_listed} are not in {args.top_def}, such as "
+                        f"{sorted(listed - found)[:3]}")
 
     # Build the picture layout
     picture = kdb.Layout()

@@ -175,11 +175,11 @@ layout-check-eco2: eco2
 	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen \
 	  --out $(SIGNOFF_CI)/eco2-layout
 
-# Draw the ECO 2 top with the spares that it uses in red
+# Draw the ECO 2 top with the spares that it uses in red, widened so that they show
 .PHONY: picture-eco2
 
 picture-eco2:
 	$(PICTURE_PYTHON) scripts/block_picture.py --top-def $(ECO2_RESULTS)/6_final.def \
 	  --lane-def $(SPARES_LANE_RESULTS)/6_final.def --lane-lef $(SPARES_LANE_VIEWS)/spf_lane.lef \
-	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --mark-new $(ECO2_START)/6_final.def \
+	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram7_64x256.lef --mark-listed $(ECO2_MAP)/used.tsv \
 	  --out $(CURDIR)/doc/images/eco2.png
