@@ -50,7 +50,7 @@ endef
 # Targets that the layout fragments extend
 ALL_TARGETS := synth-lane synth-top sim
 CI_TARGETS := check-top-function check-lane-function xcheck early check-floorplan equiv-top check-eco2-function \
-  layout-check-spares-lane equiv-spares-lane layout-check-eco2 check-spares-built
+  layout-check-spares-lane equiv-spares-lane layout-check-eco2 check-spares-built check-spares-eco2-built
 ifneq ($(wildcard tb/spf_xcheck_tb.sv),)
 ALL_TARGETS += xcheck
 endif

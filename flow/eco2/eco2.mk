@@ -166,7 +166,7 @@ eco2-checks:
 # Check ECO 2 in CI
 # The patched bench runs on the patched RTL, and the ECO 2 top gets the layout checks, its equivalence with the
 # patched synthesis and the frozen check.
-.PHONY: check-eco2-function layout-check-eco2
+.PHONY: check-eco2-function layout-check-eco2 check-spares-eco2-built
 
 check-eco2-function: eco2-src
 	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(SIGNOFF_CI)/eco2-function
@@ -174,6 +174,9 @@ check-eco2-function: eco2-src
 layout-check-eco2: eco2
 	$(SIGNOFF) run signoff/spf_top_eco2.toml -j $(SIGNOFF_LAYOUT_JOBS) --only $(LAYOUT_CHECKS),equiv,frozen \
 	  --out $(SIGNOFF_CI)/eco2-layout
+
+check-spares-eco2-built: eco2
+	$(MAKE) --no-print-directory check-spares-eco2
 
 # Draw the ECO 2 top with the spares that it uses in red, widened so that they show
 .PHONY: picture-eco2
