@@ -5,9 +5,10 @@ The architecture was reviewed against the requirements by working concrete
 cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
 changed architecture. Rows C1 to C12 are faults found while the layout was
-closed for sign-off, C13 a fault found in use of release 1.1, and C14 and
-C15 weaknesses of release 1.2 that release 1.3 closes. All faults were fixed
-except R9, C1 and C12. The last column says
+closed for sign-off, C13 a fault found in use of release 1.1, C14 and C15
+weaknesses of release 1.2 that release 1.3 closes, and C16 a weakness of the
+command format that release 1.4 closes. All faults were fixed except R9, C1
+and C12; C16 is fixed in function, but its metal-only layout misses timing. The last column says
 which covering runs have passed and which are still to be made.
 
 .. list-table::
@@ -154,3 +155,8 @@ which covering runs have passed and which are still to be made.
      - low
      - ``make check-targets`` bounds that drop from the lane's own via currents and the arrays' places, and adds it as a third term of the shared budget: at most 2.97 mV (0.42%) on VDD and 2.20 mV (0.31%) on VSS (run record ir-03).
      - ``make check-targets``, seen to fail on a DEF without the arrays over one lane and on a missing current file (run record ir-03)
+   * - C16
+     - Release 1.3 ignores bits 23 to 19 and 31 to 25 of a command beat, and ``clear`` on every command but the two reads. A driver that sets them by mistake is obeyed silently (a ``SWAP`` with bit 28 set swaps), and a later release cannot give those bits a meaning, because a release 1.3 block would act on such a command as if they were clear.
+     - medium
+     - Functional ECO 2 (release 1.4): a command beat with any of bits 31 to 19 set, but for ``clear`` on ``READ_COUNTERS`` and ``READ_STATUS``, is rejected, does not stop the ingress and is counted in ``rejected_commands`` (*Pauraque-SPF interface*, Command beats). Made in metal alone on 14 spare cells of the spared top; it misses setup at SS by up to 171 ps on the header-bit path to the stop decode (run record eco2-03, listed in ``signoff/pending``).
+     - bench tests ``header_bits``, ``header_clear``, ``header_flow``, ``header_back_to_back``, ``header_after_reset`` and ``header_saturation`` on the patched RTL, passing, all six failing on the release 1.3 RTL, and the release 1.3 bench failing on the patched RTL only at commands with barred headers; 18 of 19 hand mutants killed, the survivor proved equivalent (run record eco2-01); sign-off of ``spf_top_eco2`` with its equivalence, RTL and frozen checks passing and its setup open (run record eco2-03)

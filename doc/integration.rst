@@ -11,6 +11,40 @@ with BIST collars and 76 scan chains. The port behaviour is given in
 specification*. Each figure in this guide names the run that measured it,
 and *Runs* lists every run with its record.
 
+Release 1.4
+-----------
+
+Release 1.4 hands over the spared top of release 1.3 with functional ECO 2
+made in metal alone, and the spared lane of release 1.3 unchanged. For you
+it changes one thing in function: a command beat with any of bits 31 to 19
+of ``s_axis_tdata`` set, but for ``clear`` (bit 24) on ``READ_COUNTERS`` and
+``READ_STATUS``, is rejected. It has no effect, does not stop the ingress,
+and is counted in ``rejected_commands`` (*Pauraque-SPF interface*, Command
+beats). A driver that leaves stray data in those bits, which release 1.3
+ignored, must clear them.
+
+The ECO moved, added, removed and resized no cell, filler and decap
+included. It connects 14 spare cells of 11 clusters of the top and reroutes
+45 nets, and it changes the masks M1, V1, M2, V2, M3, V3 and M4 alone: the
+base layers, V4 to V9, M5 to M9 and Pad are those of release 1.3 (run
+top-eco2-02, run record eco2-03). The pins, LEF outline, bumps, clock trees
+and supply grid are unchanged. The hand-off adds ``masks/spf_top_masks.tsv``,
+which lists each routing and cut mask as changed or not, and the top's
+spare map marks each used spare with the net that it drives, with the
+remaining spares counted by cluster and kind in
+``spares/spf_top_spare_remaining.tsv``.
+
+The change misses timing at SS. The path from the header-bit ports
+``s_axis_tdata[31:19]`` through the spares to the ingress's ready, stop and
+opcode registers is 171 ps too long at SS in the func and bist modes (setup
+-171.0 ps at ``u_ingress.tready_q``); at FF it has 125 ps to spare and hold
+holds. Every other path is as in release 1.3. At SS, release 1.4 therefore
+needs those thirteen inputs no later than 129 ps after the mean clock
+arrival at the port registers, against the 300 ps that the other tuple
+inputs have, or a clock period longer by 171 ps. The top's timing views
+carry the path, so a chip-level timing run shows it. The top is not signed
+off: its sign-off run is open on this setup miss and on the static drop.
+
 Release 1.3
 -----------
 
@@ -546,15 +580,34 @@ level, and its first line names the DEF that it was written from. The
 lane's map is in the lane's own coordinates, and each of the four lanes
 holds all of it (see Instantiating and clocking for the lanes' places).
 
-To make a metal-only change:
+Release 1.4 makes the first such change, functional ECO 2, with
+``flow/eco2`` (run record eco2-03). To make a metal-only change:
 
-#. Find the cluster nearest the logic that you change, from the places of
-   its registers in the final DEF and the clusters in the map.
+#. Write the change as gates of the spare kinds, and find in the final DEF
+   the nets that it reads and the pins that it takes over. Every net that
+   gains or loses a pin is routed again, so take each input from a net whose
+   wiring stays on the layers that you mean to change: ECO 2 took three of
+   its header bits after their first hold buffer, because the nets from
+   their input buffers reach M5 and M6.
+#. Place each gate near what it connects to, and a gate that drives a pin of
+   the existing logic at that pin's cell. The spares are RVT and mostly of
+   drive 1, and at SS each level of ECO 2 cost 50 to 105 ps with its wire,
+   so time the change before you commit to metal alone: a path from the
+   ports that must reach logic 80 um away cannot be met so (ECO 2 missed by
+   about 180 ps, see Known limitations).
 #. Cut the inputs of each spare that you use off the cluster's tie net, and
-   leave the other spares of the cluster on it.
-#. Connect those inputs and the spare's output to your logic on the metal
-   layers. A pin that must stay at 0 can stay on the tie net, and a pin that
-   must be 1 takes the TIEHI's output.
+   leave the other spares of the cluster on it. At the top, 304 of the 354
+   tie nets reach M4, and a cut tie net is routed again on its own layers,
+   so M4 changes unless every cluster that you use keeps its tie net on M1 to
+   M3.
+#. Connect every input of each spare that you use and its output. A pin that
+   must be 1 takes the TIEHI's output; use a spare whose other inputs your
+   logic drives, because the spare check fails a used spare with an input
+   still on the tie net.
+#. Route only the changed nets and hold every other wire. The router moves
+   the neighbours of a net that it routes, so ``flow/eco2`` routes in a
+   scratch database in which every other net is special with its wires as
+   fixed shapes, and splices the routed nets into the DEF.
 #. Keep the base layers as they are. Move, add, remove or resize no cell,
    and leave the fillers and decaps in place. Logic that the change no
    longer needs stays where it is.
@@ -799,10 +852,16 @@ Known limitations
    * - Limitation
      - Figure
      - Source
-   * - The top is not signed off. Its sign-off run is open on the static
-       drop alone, and the lane is signed off
-     - spared top SIGNOFF OPEN with 29 checks passed, spared lane SIGNOFF PASS
-     - runs top-spares-01 and lane-spares-03
+   * - The top is not signed off. Its sign-off run is open on the setup
+       miss of ECO 2 and on the static drop, and the lane is signed off
+     - ECO 2 top SIGNOFF OPEN, spared lane SIGNOFF PASS
+     - runs top-eco2-02 and lane-spares-03
+   * - ECO 2, made in metal alone, misses setup at SS from the header-bit
+       ports ``s_axis_tdata[31:19]`` to the ingress's ready, stop and
+       opcode registers. At SS those inputs need to arrive 171 ps earlier
+       than the other tuple inputs, or the clock must be slower
+     - -171.0 ps at ``u_ingress.tready_q``, 3 endpoints; +125.1 ps at FF
+     - run top-eco2-02, run record eco2-03
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to
@@ -848,7 +907,7 @@ Known limitations
      - 4.79% against 3%, and 2.01% with the stand-in's figure, both with
        the lane pin shapes' term
      - run top-spares-01, run record ir-03
-   * - The spares have not been used. The first metal-only change is also the
-       first test of the spare map and of the tie-net cuts
-     - 114 clusters a lane, 354 at the top
-     - run record spares-01
+   * - A metal-only change at the top that cuts a tie net changes M4, because
+       304 of the top's 354 tie nets reach M4
+     - ECO 2: 11 tie nets cut, masks M1 to M4 and V1 to V3 changed
+     - run record eco2-03

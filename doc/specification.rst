@@ -978,4 +978,8 @@ FIXED, and no stage but a metal-only change may use, size or move them.
 D is the wire that the weakest spare (``OR3x1``) drives within a tenth of
 the period at SS from the median input slew of the routed lane. Run record
 spares-01 derives the mix, D and the count, and ``make check-spares`` holds
-each final layout to its plan.
+each final layout to its plan. A metal-only change lists the spares that it
+uses, with the net that each drives, and the spare check then holds the
+used spares to that list and the others to their ties (``make
+check-spares-eco2`` for ECO 2, which uses 14 spares of 11 clusters at the
+top).

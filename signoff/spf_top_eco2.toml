@@ -64,7 +64,8 @@ reason = "bits 128k+127 to 128k+120 of a beat are ignored in slots 0, 1 and 3 (P
 # The change connects spare cells of the spared top and routes the changed
 # nets on M2 to M4, with every other net's wiring held. It leaves every cell,
 # fill and decap included, where it stood, and changes M1 to M4 and the vias
-# V1 to V3 only (run record eco2-01).
+# V1 to V3 only: the new wiring lies on M2 to M4 with its vias, and the tie
+# nets that it cuts reached M4 (run record eco2-03).
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
@@ -73,7 +74,7 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad
 # Size of the change
 # No cell is added or moved. The nets rerouted are the change's own: its 14
 # new nets, the 20 existing nets whose pins it changes, and the tie nets of
-# the 11 clusters whose spares it uses (run record eco2-01).
+# the 11 clusters whose spares it uses (run record eco2-03).
 [[goal]]
 figure = "cells_added"
 max = 0
