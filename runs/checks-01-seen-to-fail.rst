@@ -148,3 +148,18 @@ expected bit flipped after a capture that opened its gate, with too few
 captures (768 gates never opened), with an enable tied low, with an extra
 flip-flop and with a capture edge missing from a log, see run record
 capture-02.
+
+The scripts of the ECO 2 stage failed on their bad inputs as run record
+eco2-03 lists: ``scripts/eco_spares.py`` on a patch without one moved pin
+and on a patch that lists too few sinks, ``scripts/def_splice.py`` on a
+violation report that names a changed net and on a routed DEF without one
+changed net, ``scripts/eco_drc.py`` on the first route round's three
+violations, ``scripts/handoff/mask_list.py`` on a comparison with a moved
+cell and on one without its component lines, and
+``scripts/block_picture.py --mark-listed`` on a table naming a cell that the
+layout lacks. The word comparison of ``scripts/eco_spares.py`` passed one bad
+patch, a swap of two inputs whose effect the random words hardly ever reach;
+the equivalence proofs are the check there. ``make check-spares-eco2``
+failed on six broken copies of the ECO 2 top, see run record eco2-02.
+``make check-releases`` now holds 19 files, the 13 of releases 1.1 and 1.2
+and six of the spared lane and top of release 1.3.
