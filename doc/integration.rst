@@ -37,7 +37,7 @@ remaining spares counted by cluster and kind in
 The change misses timing at SS. The path from the header-bit ports
 ``s_axis_tdata[31:19]`` through the spares to the ingress's ready, stop and
 opcode registers is 171 ps too long at SS in the func and bist modes (setup
--171.0 ps at ``u_ingress.tready_q``); at FF it has 125 ps to spare and hold
+-170.9 ps at ``u_ingress.tready_q``); at FF it has 125 ps to spare and hold
 holds. Every other path is as in release 1.3. At SS, release 1.4 therefore
 needs those thirteen inputs no later than 129 ps after the mean clock
 arrival at the port registers, against the 300 ps that the other tuple
@@ -860,7 +860,7 @@ Known limitations
        ports ``s_axis_tdata[31:19]`` to the ingress's ready, stop and
        opcode registers. At SS those inputs need to arrive 171 ps earlier
        than the other tuple inputs, or the clock must be slower
-     - -171.0 ps at ``u_ingress.tready_q``, 3 endpoints; +125.1 ps at FF
+     - -170.9 ps at ``u_ingress.tready_q``, 3 endpoints; +125.1 ps at FF
      - run top-eco2-02, run record eco2-03
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or

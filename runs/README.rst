@@ -467,6 +467,22 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-eco2-01
+     - ECO 2 top, first layout of the second structure, whole sign-off: SIGNOFF FAIL on the number of bench runs (18, at most 12), three end-of-line faults on M4 between a new net and a held one (routing and DRC), setup and the drop
+     - -171.0
+     - -492
+     - +8.2
+     - -
+     - 2 (M4.S.2)
+     - 194,887 die
+   * - top-eco2-02
+     - ECO 2 top, route in rounds (second round clean), new tests inside four of the twelve runs; whole sign-off with ``--record``, SIGNOFF OPEN on setup and the drop (development build, commit 60d17ca and the bench)
+     - -170.9
+     - -492
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -543,6 +559,12 @@ scan capture. Runs lane-spares-04 and top-spares-02 are the clean build of
 release 1.3 (``release-1.3-clean-build.rst``), with its views in
 ``handoff-04-release-views.rst`` and its CI rehearsals in
 ``ci-03-rehearsal.rst``.
+
+Functional ECO 2 is made in metal alone on the spared top: its bench,
+model and hand mutants are in ``eco2-01-bench-and-mutants.rst``, the spare
+check with used spares in ``eco2-02-spare-check.rst``, and its layout, the
+trials of its structure and runs top-eco2-01 and top-eco2-02 in
+``eco2-03-metal-only-layout.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.

@@ -86,7 +86,7 @@ path with its wire (RVT, drive 1; the buffer is ``BUFx4``):
     1.1631 v _55533_/Y (OA33x2_ASAP7_75t_L)
     1.2131 v u_ingress.tready_q$_SDFF_PP0_/D
     1.0421   data required time
-   -0.1710   slack (VIOLATED)
+   -0.1709   slack (VIOLATED)
 
 The opcode path through the same OA33 reaches its B3 at 0.836 ns with 103
 ps to spare, so a header bit has about 220 ps from the port to B2, of which
@@ -172,7 +172,7 @@ Sign-off and checks
        (``make equiv-eco2``)
      - EQUIVALENT, lanes compared at their pins
    * - sign-off setup at SS, func and bist
-     - -171.0 ps at ``tready_q``, -164.6 ps at ``stopped_q``, -156.5 ps at
+     - -170.9 ps at ``tready_q``, -164.5 ps at ``stopped_q``, -156.4 ps at
        ``slot_code[7]``, all from ``s_axis_tdata[30]``; 3 endpoints
    * - worst paths through the new nets, setup at FF
      - +125.1 ps at ``tready_q``, +130.2 ps, +146.0 ps

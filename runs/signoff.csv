@@ -67,6 +67,23 @@ spf_top_eco1,setup_slack_ns,0.021319
 spf_top_eco1,synth_cells,32775
 spf_top_eco1,timed_endpoints,116455
 spf_top_eco1,wire_length_um,1.3792e+06
+spf_top_eco2,bench_bist_cycles,7718
+spf_top_eco2,bench_cycles,9513
+spf_top_eco2,bench_latency_cycles,6
+spf_top_eco2,bench_swap_stall_cycles,260
+spf_top_eco2,bench_tuples_per_cycle,4
+spf_top_eco2,cell_area_um2,10703.5
+spf_top_eco2,core_area_um2,66004.2
+spf_top_eco2,die_area_um2,194887
+spf_top_eco2,excepted_endpoints,128
+spf_top_eco2,exceptions,8
+spf_top_eco2,hold_slack_ns,0.008224
+spf_top_eco2,period_ns,0.74
+spf_top_eco2,power_mw,522.299
+spf_top_eco2,setup_slack_ns,-0.170931
+spf_top_eco2,synth_cells,32790
+spf_top_eco2,timed_endpoints,116455
+spf_top_eco2,wire_length_um,1.38467e+06
 spf_top_spares,bench_bist_cycles,7718
 spf_top_spares,bench_cycles,9513
 spf_top_spares,bench_latency_cycles,6
