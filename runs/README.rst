@@ -476,7 +476,7 @@ Later runs, on the RTL with the gated output register:
      - 2 (M4.S.2)
      - 194,887 die
    * - top-eco2-02
-     - ECO 2 top, route in rounds (second round clean), new tests inside four of the twelve runs; whole sign-off with ``--record``, SIGNOFF OPEN on setup and the drop (development build, commit 60d17ca and the bench)
+     - ECO 2 top, route in rounds (second round clean), new tests inside four of the twelve runs; whole sign-off with ``--record``, SIGNOFF OPEN on setup and the drop (development build of the tree of commit 2c668df)
      - -170.9
      - -492
      - +8.2

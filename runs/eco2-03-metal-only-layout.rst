@@ -8,9 +8,11 @@ set, so that the stop decode does not stop for it and the decoder rejects
 and counts it as an unknown opcode (run record eco2-01 for the bench). This
 record covers the layout: the change made on the routed spared top of
 release 1.3 (run top-spares-02) with its spare cells and metal alone, by
-``flow/eco2``. It ran on the working tree of commits 3e21d6e to 60d17ca,
-and the sign-off run named here is that of the development build on the
-tree of commit 60d17ca with the bench of run record eco2-01.
+``flow/eco2``. It ran on the working tree of commits 3e21d6e to 2c668df.
+Run top-eco2-01 is the whole sign-off of the first layout of the second
+structure, and run top-eco2-02 that of the development build on the tree of
+commit 2c668df, with the route in rounds and the bench of run record
+eco2-01; the figures below are run top-eco2-02's.
 
 Finding the change
 ------------------
