@@ -113,9 +113,11 @@ The target has three parts, and each can also be run alone.
 The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
 and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
 holds the four lanes, so you need the lane folder only when you time or
-check the block flat. The figures that this guide takes from the hand-off
-come from the views of the layouts of runs lane-22 and eco1-13, the clean
-build of release 1.2 (commit 57cef8f), unless they name another run.
+check the block flat. The hand-off of release 1.4 (run record handoff-05)
+was written from the layouts of the spared lane and the ECO 2 top. Where a
+figure below names runs lane-22 and eco1-13, the clean build of release 1.2
+(commit 57cef8f), it was measured there and holds for release 1.4 unless
+Release 1.4 or Known limitations says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +876,7 @@ Known limitations
        mean clock arrival with little to spare at SS. The M8 straps added
        after routing put 0.8 ps on it
      - 27.7 ps at SS, 20.5 ps at TT, 19.2 ps at FF
-     - runs eco1-13 and top-spares-01, run record ir-02
+     - runs eco1-13, top-spares-01 and top-eco2-03, run record ir-02
    * - The memories have a typical timing view only, so timing near them
        and all power figures are estimates
      - Derate of 10% on the memories
@@ -903,10 +905,11 @@ Known limitations
        flip-flops unchanged
      - run record capture-02
    * - ``make signoff`` exits with an error, because the project's check of
-       the shared drop budget takes the top's open sign-off figure
+       the shared drop budget takes the top's open sign-off figure, and flat
+       timing fails on ECO 2's setup miss
      - 4.79% against 3%, and 2.01% with the stand-in's figure, both with
-       the lane pin shapes' term
-     - run top-spares-01, run record ir-03
+       the lane pin shapes' term; flat setup -181.3 ps at SS
+     - runs top-spares-01 and top-eco2-03, run record ir-03
    * - A metal-only change at the top that cuts a tie net changes M4, because
        304 of the top's 354 tie nets reach M4
      - ECO 2: 11 tie nets cut, masks M1 to M4 and V1 to V3 changed

@@ -1,8 +1,10 @@
-ECO2 02: the spare check with used spares
-=========================================
+Run eco2-02: the spare check with used spares
+=============================================
 
-Functional ECO 2 is made in metal on the spared top of release 1.3, and it
-connects 17 spares of 13 clusters. The spare check of release 1.3 knows no
+Functional ECO 2 is made in metal on the spared top of release 1.3. The
+check was written on its first structure, which connects 17 spares of 13
+clusters (run record eco2-03); the final structure connects 14 of 11, and
+the last section gives its result. The spare check of release 1.3 knows no
 used spare, so on the ECO 2 top it failed every input and output of those
 17 cells::
 
@@ -227,12 +229,19 @@ Not checked
   a port on a used spare's output net is not taken for a second driver.
 * A change that uses a spare flip-flop cannot be checked yet, because the
   used table has no pin order for it and fails such a row.
-* The Spare cells section of the integration guide lets a used spare keep a
-  pin that must be 0 on the tie net. The check fails such a pin, and ECO 2
-  has none.
-* The map stage of ECO 2 hashes the check script, so its stamp no longer
-  matches and the next ``make eco2`` runs it again. It was not run. Its
-  spare map is written without ``--used``, and the hand-off run above shows
-  that map unchanged.
+* The check fails a used spare with an input left on the tie net, and the
+  integration guide's metal-only procedure now says so.
 * ``make handoff-spares`` without a used table leaves a remaining table of
   an earlier run in place.
+
+The final structure
+-------------------
+
+On the final ECO 2 top (run top-eco2-02), ``make check-spares-eco2``, run by
+``make eco2-checks``, passed::
+
+    check_spares: PASS top, 8850 spares in 354 clusters as planned, 14 used as the table gives, the others tied and free, all legally placed (/work/main/build/eco2/flow/results/asap7/spf_top/base/6_final.def)
+
+The 14 used spares are six OR3, three OR2, an AND2, an AOI21, a NAND2, a
+NOR2 and a BUFx4, in 11 clusters, and ``make handoff`` marked
+them in the top's map (run record handoff-05).
