@@ -27,7 +27,7 @@ The ECO moved, added, removed and resized no cell, filler and decap
 included. It connects 14 spare cells of 11 clusters of the top and reroutes
 45 nets, and it changes the masks M1, V1, M2, V2, M3, V3 and M4 alone: the
 base layers, V4 to V9, M5 to M9 and Pad are those of release 1.3 (run
-top-eco2-02, run record eco2-03). The pins, LEF outline, bumps, clock trees
+top-eco2-03, run record eco2-03). The pins, LEF outline, bumps, clock trees
 and supply grid are unchanged. The hand-off adds ``masks/spf_top_masks.tsv``,
 which lists each routing and cut mask as changed or not, and the top's
 spare map marks each used spare with the net that it drives, with the
@@ -857,13 +857,13 @@ Known limitations
    * - The top is not signed off. Its sign-off run is open on the setup
        miss of ECO 2 and on the static drop, and the lane is signed off
      - ECO 2 top SIGNOFF OPEN, spared lane SIGNOFF PASS
-     - runs top-eco2-02 and lane-spares-03
+     - runs top-eco2-03 and lane-spares-05
    * - ECO 2, made in metal alone, misses setup at SS from the header-bit
        ports ``s_axis_tdata[31:19]`` to the ingress's ready, stop and
        opcode registers. At SS those inputs need to arrive 171 ps earlier
        than the other tuple inputs, or the clock must be slower
      - -170.9 ps at ``u_ingress.tready_q``, 3 endpoints; +125.1 ps at FF
-     - run top-eco2-02, run record eco2-03
+     - run top-eco2-03, run record eco2-03
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to

@@ -483,6 +483,22 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - lane-spares-05
+     - spared lane, sign-off, SIGNOFF PASS (clean build of commit eef8f3e, release 1.4)
+     - +26.6
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 29,615 die
+   * - top-eco2-03
+     - ECO 2 top, sign-off, SIGNOFF OPEN on ECO 2's setup and the drop (clean build of commit eef8f3e, release 1.4)
+     - -170.9
+     - -492
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -564,7 +580,10 @@ Functional ECO 2 is made in metal alone on the spared top: its bench,
 model and hand mutants are in ``eco2-01-bench-and-mutants.rst``, the spare
 check with used spares in ``eco2-02-spare-check.rst``, and its layout, the
 trials of its structure and runs top-eco2-01 and top-eco2-02 in
-``eco2-03-metal-only-layout.rst``.
+``eco2-03-metal-only-layout.rst``. Runs lane-spares-05 and top-eco2-03 are
+the clean build of release 1.4 (``release-1.4-clean-build.rst``), with its
+views in ``handoff-05-release-views.rst`` and its CI rehearsal in
+``ci-05-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
