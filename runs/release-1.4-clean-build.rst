@@ -141,9 +141,9 @@ The project's checks
     check_scan: 76 of 76 chains shift as mapped, longest 895 flops, 0 failures
     scan_capture: PASS 64 captures, 62778 flops compared in each, 0 mismatches, 0 unknown, 1549 of 1549 clock gates opened and closed, 1620 spare flops left out
     check_spares: PASS top, 8850 spares in 354 clusters as planned, 14 used as the table gives, the others tied and free, all legally placed
-    eqcheck: Verdict: EQUIVALENT (exit 0)
     def_layers: components added: 0 cells, 0 fill or tap cells
 
+``make equiv-eco2`` proved the routed netlist equal to the patched RTL.
 The flat timing fails on ECO 2's paths (-181.3 ps with the lanes flat,
 against -170.9 ps with the lanes' views) and the shared drop budget on the
 sign-off figure, both listed; every other check passes. The four-state
