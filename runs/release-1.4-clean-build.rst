@@ -160,5 +160,6 @@ sign-off command's release run (``--release``), which allows nothing open,
 and ``make signoff-earlier``: the lane, frozen top, ECO top and spared top
 of releases 1.1 to 1.3 were not signed off again, and their files are byte
 for byte those that their releases signed off. The drop item was tried again
-at the spared top (``--only ir``) and at the ECO 2 top with the same figures;
-the frozen and ECO tops' drop rows were not tried again.
+in the development build at every top (``--only ir``): the frozen and ECO
+tops gave 4.1649% and 3.9681%, the spared top 4.165% and 3.9683%, at the
+same nodes as the ECO 2 top.
