@@ -192,12 +192,22 @@ packet.
    * - 511 to 256
      - ``payload``
 
-Bits 255 to 32 are ignored. From release 1.4, bits 31 to 19 are header
-bits that must be zero, but for ``clear`` (bit 24) of ``READ_COUNTERS`` and
-``READ_STATUS``: a command beat with any other of these bits set, whatever
-its opcode, is rejected (see below). Release 1.3 and earlier ignore bits 23
-to 19 and 31 to 25, and ``clear`` of every other command, and obey such a
-command as if those bits were 0.
+Bits 255 to 32 are ignored. Bits 31 to 19 are header bits that must be
+zero, but for ``clear`` (bit 24) of ``READ_COUNTERS`` and ``READ_STATUS``.
+From release 1.5, a command beat with any other of these bits set, whatever
+its opcode, is barred. It is rejected (see below) and has no effect of any
+kind: no staging write, mask load, swap, BIST, readback or clear. A barred
+beat with a stopping opcode holds ``s_axis_tready`` low for exactly two
+cycles after the edge that accepts it (see `Stopping commands and the
+ingress`_). Release 1.3 and earlier ignore bits 23 to 19 and 31 to 25, and
+``clear`` of every other command, and obey such a command as if those bits
+were 0.
+
+Release 1.4 rejected a barred beat without stopping the ingress. That rule
+put the header check on the path from the ``s_axis_tdata`` ports to the
+ingress's stop decode, and release 1.4 did not sign off at 1.35 GHz. Its
+rule is withdrawn and release 1.4 is not for use. It stays buildable from its
+tag.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +252,11 @@ command as if those bits were 0.
 
 A command with any other opcode, a ``STAGE_ACCEPT`` or ``STAGE_EDGE`` with
 ``column`` above 5, a ``STAGE_BOUNDS`` with ``index`` of ``QUERIES`` or more,
-or (from release 1.4) a command with a header bit set that its opcode does not
-allow is rejected: it has no effect, does not stop the ingress, and is counted in
-the status field ``rejected_commands``. ``STAGE_MASK`` and the stopping
+or (from release 1.5) a barred command is rejected: it has no effect and is
+counted once in the status field ``rejected_commands``, and every status beat
+of a ``READ_STATUS`` accepted after it includes that count. A rejected
+command does not stop the ingress, but for a barred one with a stopping
+opcode. ``STAGE_MASK`` and the stopping
 commands ignore ``index`` and ``column``.
 
 The staging set is written only by ``STAGE_*`` commands and by BIST, and read
@@ -258,6 +270,11 @@ When a stopping command is accepted at edge H, ``s_axis_tready`` is low in
 the cycle after H, so no beat is accepted after it until the command has
 taken effect. The next value of ``s_axis_tready`` is computed from the beat
 at the port in the cycle that accepts it.
+
+From release 1.5, a barred command with a stopping opcode (see `Command
+beats`_) is accepted at H like any stopping command, and ``s_axis_tready`` is
+low in the two cycles after H and high again after edge H+2, unless the
+credit limit or a reset holds it low. No beat is accepted at H+1 and H+2.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +364,8 @@ beats accepted before the command, a saturated count reading 65,535, and the
 next status beat reports exactly those of the beats accepted after it. A
 status read with ``clear`` = 0, the status beat of a ``BIST`` command and
 ``READ_COUNTERS`` leave both counts unchanged. In releases 1.2 and 1.3 a
-``BIST`` with ``clear`` = 1 runs as one with ``clear`` = 0; from release 1.4
-it is rejected (see `Command beats`_). In release 1.1 the ``clear`` bit of
+``BIST`` with ``clear`` = 1 runs as one with ``clear`` = 0; from release 1.5
+it is barred (see `Command beats`_). In release 1.1 the ``clear`` bit of
 ``READ_STATUS`` is ignored, and only a reset clears the two counts.
 
 Match counters
