@@ -47,13 +47,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=swap",
-      "+test=bist",
+      "+test=swap,header_stage_barred",
+      "+test=bist,header_stop_barred",
       "+test=bist_fault +stuck_macro=u_lane2.g_column[3].u_column.u_edge_ram +stuck_bit=5",
       "+test=readback,status_clear,header_saturation",
       "+test=after_stop,header_flow,header_back_to_back",
-      "+test=backpressure",
-      "+test=malformed,header_bits,header_clear",
+      "+test=backpressure,header_stall",
+      "+test=malformed,header_bits,header_clear,header_status_read",
       "+test=reset_traffic,header_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +seed=1",

@@ -1,7 +1,16 @@
 diff -ru a/model/spf_model.sv b/model/spf_model.sv
 --- a/model/spf_model.sv
 +++ b/model/spf_model.sv
-@@ -275,11 +275,23 @@
+@@ -73,6 +73,8 @@
+     // outcome of the last beat
+     bit last_rejected;
+     bit last_stops;
++    bit last_barred;
++    bit last_barred_stop;
+     int unsigned unknown_reads;
+     int unsigned tuples_seen;
+     int unsigned matches_seen;
+@@ -275,11 +277,26 @@
        bit [2:0] column;
        bit clear;
        bit [255:0] payload;
@@ -12,12 +21,15 @@ diff -ru a/model/spf_model.sv b/model/spf_model.sv
        clear = beat.data[24];
        payload = beat.data[511:256];
 +
-+      // Reject header bits that the opcode does not allow (release 1.4). Such
-+      // a command is counted once, even where its opcode or fields are
-+      // rejected as well.
++      // Bar header bits that the opcode does not allow (release 1.5). Such a
++      // command is counted once, even where its opcode or fields are rejected
++      // as well. A barred stopping command still holds the ingress for two
++      // cycles, which the testbench times.
 +      header = beat.data[31:19];
 +      if (opcode inside {OP_READ_COUNTERS, OP_READ_STATUS}) header[24] = 1'b0;
 +      if (header != '0) begin
++        last_barred = 1'b1;
++        last_barred_stop = opcode inside {OP_SWAP, OP_BIST, OP_READ_COUNTERS, OP_READ_STATUS};
 +        count_rejected();
 +        return;
 +      end
@@ -25,6 +37,15 @@ diff -ru a/model/spf_model.sv b/model/spf_model.sv
        case (opcode)
          OP_STAGE_ACCEPT: begin
            if (column >= COLUMNS) begin
+@@ -358,6 +375,8 @@
+     function void accept_beat(in_beat_t beat);
+       last_rejected = 1'b0;
+       last_stops = 1'b0;
++      last_barred = 1'b0;
++      last_barred_stop = 1'b0;
+       if (beat.user) command_beat(beat);
+       else tuple_beat(beat);
+     endfunction
 diff -ru a/tb/spf_stimulus.sv b/tb/spf_stimulus.sv
 --- a/tb/spf_stimulus.sv
 +++ b/tb/spf_stimulus.sv
@@ -104,7 +125,93 @@ diff -ru a/tb/spf_stimulus.sv b/tb/spf_stimulus.sv
 diff -ru a/tb/spf_tb.sv b/tb/spf_tb.sv
 --- a/tb/spf_tb.sv
 +++ b/tb/spf_tb.sv
-@@ -651,6 +651,12 @@
+@@ -109,6 +109,13 @@
+   bit [15:0] seen_bist_cycles;
+   longint unsigned stage_write_edges[$];
+ 
++  // barred stopping commands
++  bit barred_pending;
++  bit [7:0] barred_opcode;
++  longint unsigned barred_edge;
++  longint unsigned last_barred_release;
++  int barred_stalls;
++
+   bit staging_ok;
+ 
+   // error counts of the delivered status beats, oldest first
+@@ -273,6 +280,11 @@
+ 
+     // commands
+     commands_accepted++;
++    if (model.last_barred_stop) begin
++      barred_pending = 1'b1;
++      barred_opcode = beat.data[7:0];
++      barred_edge = edge_number;
++    end
+     if (!model.last_rejected && beat.data[7:0] inside {OP_STAGE_ACCEPT, OP_STAGE_EDGE, OP_STAGE_BOUNDS}) begin
+       stage_write_edges.push_back(edge_number);
+       if (stage_write_edges.size() > 64) void'(stage_write_edges.pop_front());
+@@ -337,6 +349,7 @@
+     timing.delete();
+     stage_write_edges.delete();
+     stop_pending = 1'b0;
++    barred_pending = 1'b0;
+     seen_bist_cycles = '0;
+     hold_pending = 1'b0;
+     handshake_last_edge = 1'b0;
+@@ -348,6 +361,7 @@
+   task automatic monitor_edge();
+     bit s_fire;
+     bit m_fire;
++    bit barred_hold;
+     longint unsigned since;
+     edge_number++;
+     if (edge_number > watchdog_edges) fail("watchdog: run did not finish");
+@@ -419,8 +433,25 @@
+       end
+     end
+ 
++    // barred stopping command at edge H: ready low at H+1 and H+2, then free
++    // again at H+3 but for the credit rule
++    barred_hold = 1'b0;
++    if (barred_pending) begin
++      if (edge_number <= barred_edge + 2) begin
++        barred_hold = 1'b1;
++        if (s_axis_tready !== 1'b0)
++          fail($sformatf("s_axis_tready high at edge H+%0d after barred command %h", edge_number - barred_edge, barred_opcode));
++      end else begin
++        barred_pending = 1'b0;
++        barred_stalls++;
++        if (s_axis_tready === 1'b1) last_barred_release = edge_number;
++        else if (model.expected.size() + int'(handshake_last_edge) < CREDITS)
++          fail($sformatf("s_axis_tready low at edge H+3 after barred command %h with credits free", barred_opcode));
++      end
++    end
++
+     // credit rule: a beat handshaked at edge h frees its credit for edge h+2
+-    if (since >= READY_EDGE && !stop_pending && s_axis_tready !== 1'b1) begin
++    if (since >= READY_EDGE && !stop_pending && !barred_hold && s_axis_tready !== 1'b1) begin
+       int held;
+       held = model.expected.size() + int'(handshake_last_edge);
+       if (held < CREDITS) fail($sformatf("s_axis_tready low with %0d credits held", held));
+@@ -553,7 +584,7 @@
+     ready_script.delete();
+     ready_percent = 100;
+     waited = 0;
+-    while (model.expected.size() > 0 || stop_pending) begin
++    while (model.expected.size() > 0 || stop_pending || barred_pending) begin
+       @(negedge clk);
+       waited++;
+       if (waited > 40000) fail($sformatf("%0d expected beats not delivered", model.expected.size()));
+@@ -608,6 +639,7 @@
+              edge_number, label, tuple_beats_accepted, model.tuples_seen, model.matches_seen, beats_delivered);
+     $display("[edge %0d] %s: %0d commands, %0d readback beats, %0d swaps, %0d BIST runs, %0d resets",
+              edge_number, label, commands_accepted, readback_beats_delivered, swaps_done, bists_done, resets_seen);
++    if (barred_stalls > 0) $display("[edge %0d] %s: %0d barred stopping commands timed", edge_number, label, barred_stalls);
+   endfunction
+ 
+   // figures and verdict
+@@ -651,6 +683,16 @@
        "reset_min": test_reset_min();
        "random": test_random();
        "status_clear": test_status_clear();
@@ -114,9 +221,25 @@ diff -ru a/tb/spf_tb.sv b/tb/spf_tb.sv
 +      "header_back_to_back": test_header_back_to_back();
 +      "header_after_reset": test_header_after_reset();
 +      "header_saturation": test_header_saturation();
++      "header_status_read": test_header_status_read();
++      "header_stop_barred": test_header_stop_barred();
++      "header_stall": test_header_stall();
++      "header_stage_barred": test_header_stage_barred();
        default: fail({"unknown run ", name});
      endcase
    endtask
+@@ -673,6 +715,11 @@
+     hold_last = 1'b0;
+     stop_pending = 1'b0;
+     stop_opcode = 8'h00;
++    barred_pending = 1'b0;
++    barred_opcode = 8'h00;
++    barred_edge = 0;
++    last_barred_release = 0;
++    barred_stalls = 0;
+     stop_edge = 0;
+     stop_low = 0;
+     stop_clean = 1'b0;
 diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 --- a/tb/spf_tb_tests.svh
 +++ b/tb/spf_tb_tests.svh
@@ -146,7 +269,20 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
      endcase
    endtask
  
-@@ -820,9 +826,11 @@
+@@ -751,6 +757,12 @@
+       fail($sformatf("%s accepted at edge %0d, s_axis_tready rose at edge %0d", label, edge_number, last_stop_release));
+   endtask
+ 
++  // first beat after a barred stopping command, at edge H+3
++  task automatic check_barred_release(string label);
++    if (edge_number != last_barred_release || last_barred_release != barred_edge + 3)
++      fail($sformatf("%s accepted at edge %0d, the barred command at edge %0d", label, edge_number, barred_edge));
++  endtask
++
+   // compare the delivered status beats with the stimulus counts
+   task automatic check_status_counts();
+     drain();
+@@ -820,9 +832,11 @@
      read_counters(1'b0);
      status_command(OP_READ_STATUS, 1'b0, "status read after counter reads");
  
@@ -160,7 +296,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
      send_errors(40);
      status_command(OP_READ_STATUS, 1'b0, "status read after BIST");
      check_status_counts();
-@@ -846,3 +854,488 @@
+@@ -846,3 +860,772 @@
      end
      show_counts("status_clear");
    endtask
@@ -206,7 +342,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +  // Send three probe beats. In the first two, slots 0 to 2 each put one
 +  // column on the closed row (columns 0 to 5 in turn), and every other code
 +  // is on an open row. Check the model's match bits against those that the
-+  // probe set gives, so that a model that obeyed a rejected command fails too.
++  // probe set gives, so that a model that obeyed a barred command fails too.
 +  task automatic send_probes(bit [QUERIES-1:0] open_match, bit [QUERIES-1:0] closed_match, string label);
 +    for (int b = 0; b < 3; b++) begin
 +      bit [TUPLE_BITS-1:0] tuples[SLOTS];
@@ -238,11 +374,11 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    driven_rejected = 0;
 +  endtask
 +
-+  // send a command that its header bits reject
-+  task automatic send_header_rejected(bit [7:0] opcode, bit [31:19] header, bit [7:0] index = 8'($urandom()),
-+                                      bit [2:0] column = 3'($urandom()), bit [255:0] payload = '0);
++  // send a command that its header bits bar
++  task automatic send_barred(bit [7:0] opcode, bit [31:19] header, bit [7:0] index = 8'($urandom()),
++                             bit [2:0] column = 3'($urandom()), bit [255:0] payload = '0);
 +    send(header_command(opcode, header, index, column, payload));
-+    if (!model.last_rejected)
++    if (!model.last_barred)
 +      fail($sformatf("model obeys command %h with header bits %b", opcode, header));
 +    driven_rejected++;
 +  endtask
@@ -250,10 +386,10 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +  // Send staging commands that would change the probe set if they were
 +  // obeyed: the closed row opened, the bounds made impossible, the mask cleared.
 +  task automatic send_probe_breakers(bit [31:19] header, int number);
-+    send_header_rejected(OP_STAGE_ACCEPT, header, CLOSED_ROW, 3'(number % COLUMNS), '1);
-+    send_header_rejected(OP_STAGE_EDGE, header, CLOSED_ROW, 3'((number + 3) % COLUMNS), '1);
-+    send_header_rejected(OP_STAGE_BOUNDS, header, 8'(number % QUERIES), 3'($urandom()), impossible_bounds());
-+    send_header_rejected(OP_STAGE_MASK, header, 8'($urandom()), 3'($urandom()), '0);
++    send_barred(OP_STAGE_ACCEPT, header, CLOSED_ROW, 3'(number % COLUMNS), '1);
++    send_barred(OP_STAGE_EDGE, header, CLOSED_ROW, 3'((number + 3) % COLUMNS), '1);
++    send_barred(OP_STAGE_BOUNDS, header, 8'(number % QUERIES), 3'($urandom()), impossible_bounds());
++    send_barred(OP_STAGE_MASK, header, 8'($urandom()), 3'($urandom()), '0);
 +  endtask
 +
 +  // open the closed row in staging
@@ -277,7 +413,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +      other = opcode_by_number(8 + number);
 +      $display("[edge %0d] header bit %0d on the staging commands and opcode %h", edge_number, number, other);
 +      send_probe_breakers(header_bit(number), number);
-+      send_header_rejected(other, header_bit(number));
++      send_barred(other, header_bit(number));
 +    end
 +    status_command(OP_READ_STATUS, 1'b0, "status read after staging commands with header bits");
 +    send_probes('1, '0, "after staging commands with header bits");
@@ -289,26 +425,26 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    stage_probe_change(second_mask);
 +    for (int number = 19; number <= 31; number++) begin
 +      $display("[edge %0d] header bit %0d on the stopping commands", edge_number, number);
-+      send_header_rejected(OP_SWAP, header_bit(number));
-+      send_header_rejected(OP_BIST, header_bit(number));
++      send_barred(OP_SWAP, header_bit(number));
++      send_barred(OP_BIST, header_bit(number));
 +      if (number == 24) begin
 +        read_counters(1'b1);
 +        read_counters(1'b0);
 +        status_command(OP_READ_STATUS, 1'b1, "status read with clear");
 +      end else begin
-+        send_header_rejected(OP_READ_COUNTERS, header_bit(number));
-+        send_header_rejected(OP_READ_STATUS, header_bit(number));
++        send_barred(OP_READ_COUNTERS, header_bit(number));
++        send_barred(OP_READ_STATUS, header_bit(number));
 +      end
 +      send_probes('1, '0, $sformatf("after header bit %0d", number));
 +    end
 +    status_command(OP_READ_STATUS, 1'b0, "status read after stopping commands with header bits");
 +
 +    // count double rejections once
-+    send_header_rejected(OP_STAGE_ACCEPT, header_bit(21), CLOSED_ROW, 3'd6, '1);
-+    send_header_rejected(OP_STAGE_EDGE, header_bit(30), CLOSED_ROW, 3'd7, '1);
-+    send_header_rejected(OP_STAGE_BOUNDS, header_bit(19), 8'(QUERIES), 3'd0, impossible_bounds());
-+    send_header_rejected(OP_READ_STATUS, header_bit(24) | header_bit(25));
-+    send_header_rejected(OP_READ_COUNTERS, header_bit(24) | header_bit(23));
++    send_barred(OP_STAGE_ACCEPT, header_bit(21), CLOSED_ROW, 3'd6, '1);
++    send_barred(OP_STAGE_EDGE, header_bit(30), CLOSED_ROW, 3'd7, '1);
++    send_barred(OP_STAGE_BOUNDS, header_bit(19), 8'(QUERIES), 3'd0, impossible_bounds());
++    send_barred(OP_READ_STATUS, header_bit(24) | header_bit(25));
++    send_barred(OP_READ_COUNTERS, header_bit(24) | header_bit(23));
 +    status_command(OP_READ_STATUS, 1'b0, "status read after commands rejected on two counts");
 +
 +    swap();
@@ -341,23 +477,23 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    // clear on every other opcode
 +    $display("[edge %0d] clear on the staging commands and rejected opcodes", edge_number);
 +    send_probe_breakers(header_bit(24), 0);
-+    for (int number = 8; number < 15; number++) send_header_rejected(opcode_by_number(number), header_bit(24));
++    for (int number = 8; number < 15; number++) send_barred(opcode_by_number(number), header_bit(24));
 +    status_command(OP_READ_STATUS, 1'b0, "status read after staging commands with clear");
 +    swap();
 +    send_probes('1, '0, "after the swap of the unchanged staging set");
 +    second_mask = {QUERIES/4{4'b0110}};
 +    stage_probe_change(second_mask);
 +    $display("[edge %0d] clear on SWAP and BIST", edge_number);
-+    send_header_rejected(OP_SWAP, header_bit(24));
++    send_barred(OP_SWAP, header_bit(24));
 +    send_probes('1, '0, "after SWAP with clear");
-+    send_header_rejected(OP_BIST, header_bit(24));
++    send_barred(OP_BIST, header_bit(24));
 +    send_probes('1, '0, "after BIST with clear");
 +
 +    // add another header bit to clear
 +    for (int number = 19; number <= 31; number++) begin
 +      if (number == 24) continue;
-+      send_header_rejected(OP_READ_COUNTERS, header_bit(24) | header_bit(number));
-+      send_header_rejected(OP_READ_STATUS, header_bit(24) | header_bit(number));
++      send_barred(OP_READ_COUNTERS, header_bit(24) | header_bit(number));
++      send_barred(OP_READ_STATUS, header_bit(24) | header_bit(number));
 +    end
 +    read_counters(1'b0);
 +    status_command(OP_READ_STATUS, 1'b0, "status read after clear on other commands");
@@ -367,20 +503,32 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    show_counts("header_clear");
 +  endtask
 +
-+  // Send beats that must be accepted at consecutive edges. Keep
-+  // m_axis_tready high, so that only a stopped ingress can break the run.
++  // edges from the last accepted beat to the next one that can be accepted
++  function automatic int ready_gap();
++    return model.last_barred_stop ? 3 : 1;
++  endfunction
++
++  // Send beats that must each be accepted at the first edge that the one
++  // before allows. Keep m_axis_tready high, so that only the ingress can
++  // break the run.
 +  task automatic send_unbroken(ref in_beat_t beats[$], input string label);
 +    longint unsigned first;
++    longint unsigned due;
++    int stalls;
 +    first = 0;
++    due = 0;
++    stalls = 0;
 +    foreach (beats[i]) begin
 +      send(beats[i]);
 +      if (i == 0) first = edge_number;
-+      else if (edge_number != first + longint'(i))
-+        fail($sformatf("%s: beat %0d accepted at edge %0d, %0d edges after beat 0", label, i, edge_number, edge_number - first));
++      else if (edge_number != due)
++        fail($sformatf("%s: beat %0d accepted at edge %0d, edge %0d expected", label, i, edge_number, due));
 +      if (beats[i].user && !model.last_rejected) fail($sformatf("%s: command %h obeyed", label, beats[i].data[7:0]));
 +      if (beats[i].user) driven_rejected++;
++      if (model.last_barred_stop) stalls++;
++      due = edge_number + longint'(ready_gap());
 +    end
-+    $display("[edge %0d] %s: %0d beats at consecutive edges from edge %0d", edge_number, label, beats.size(), first);
++    $display("[edge %0d] %s: %0d beats from edge %0d, %0d two-cycle stalls", edge_number, label, beats.size(), first, stalls);
 +  endtask
 +
 +  // stopping commands with header bits in a tuple stream
@@ -402,7 +550,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    send_all(writes);
 +    drain();
 +
-+    // mix rejected stopping commands into tuples
++    // mix barred stopping commands into tuples
 +    for (int i = 0; i < 60; i++) begin
 +      bit [7:0] opcode;
 +      opcode = opcode_by_number(4 + i % 4);
@@ -410,7 +558,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +      beats.push_back(header_command(opcode, random_bad_header(opcode), 8'($urandom()), 3'($urandom())));
 +    end
 +    repeat (4) beats.push_back(next_tuple());
-+    send_unbroken(beats, "rejected stopping commands between tuples");
++    send_unbroken(beats, "barred stopping commands between tuples");
 +    drain();
 +
 +    // repeat under m_axis backpressure
@@ -419,7 +567,7 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +      bit [7:0] opcode;
 +      opcode = opcode_by_number(4 + $urandom_range(0, 3));
 +      send_tuples($urandom_range(0, 4));
-+      send_header_rejected(opcode, random_bad_header(opcode), 8'($urandom()), 3'($urandom()));
++      send_barred(opcode, random_bad_header(opcode), 8'($urandom()), 3'($urandom()));
 +    end
 +    send_tuples(20);
 +    ready_percent = 100;
@@ -434,34 +582,37 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    show_counts("header_flow");
 +  endtask
 +
-+  // check consecutive acceptance
-+  task automatic check_next_edge(longint unsigned previous, string label);
-+    if (edge_number != previous + 1)
-+      fail($sformatf("%s accepted at edge %0d, the beat before at edge %0d", label, edge_number, previous));
++  // check acceptance at the first edge after the beat before, or at the
++  // third after a barred stopping command
++  task automatic check_next_edge(longint unsigned previous, string label, int gap = 1);
++    if (edge_number != previous + longint'(gap))
++      fail($sformatf("%s accepted at edge %0d, the beat before at edge %0d, %0d edges expected", label, edge_number, previous, gap));
 +  endtask
 +
-+  // Send a valid command with rejected ones directly before and after it.
++  // Send a valid command with barred ones directly before and after it.
 +  // After a stopping command the next beat must go at the first ready edge.
 +  task automatic header_around(in_beat_t leading, in_beat_t valid, in_beat_t trailing, string label);
 +    longint unsigned previous;
 +    bit stops;
++    int gap;
 +    send(leading);
-+    if (!model.last_rejected) fail({label, ": command before not rejected"});
++    if (!model.last_rejected) fail({label, ": command before not barred"});
 +    driven_rejected++;
 +    previous = edge_number;
++    gap = ready_gap();
 +    if (valid.data[7:0] inside {OP_READ_STATUS, OP_BIST})
 +      expected_counts.push_back('{saturated(driven_malformed), saturated(driven_rejected)});
 +    send(valid);
 +    if (model.last_rejected) fail({label, ": valid command rejected"});
-+    check_next_edge(previous, {label, ": valid command"});
++    check_next_edge(previous, {label, ": valid command"}, gap);
 +    stops = model.last_stops;
 +    previous = edge_number;
 +    send(trailing);
-+    if (!model.last_rejected) fail({label, ": command after not rejected"});
++    if (!model.last_rejected) fail({label, ": command after not barred"});
 +    driven_rejected++;
 +    if (stops) check_first_ready({label, ": command after"});
 +    else check_next_edge(previous, {label, ": command after"});
-+    $display("[edge %0d] %s: accepted at edges %0d, %0d and %0d", edge_number, label, previous - 1, previous, edge_number);
++    $display("[edge %0d] %s: accepted at edges %0d, %0d and %0d", edge_number, label, previous - gap, previous, edge_number);
 +  endtask
 +
 +  task automatic test_header_back_to_back();
@@ -514,6 +665,8 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +
 +  // Offer a beat from the cycle that releases reset, so that it is the
 +  // first beat the ingress accepts (edge R+5).
++  int reset_beat_gap;
++
 +  task automatic reset_then_send(in_beat_t beat, string label);
 +    check_status_counts();
 +    drive_idle();
@@ -523,16 +676,19 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    if (edge_number != reset_high_edge + READY_EDGE)
 +      fail($sformatf("%s accepted at edge R+%0d", label, edge_number - reset_high_edge));
 +    if (beat.user && model.last_rejected) driven_rejected++;
++    reset_beat_gap = ready_gap();
 +    $display("[edge %0d] %s accepted at edge R+%0d, %s", edge_number, label, edge_number - reset_high_edge,
-+             model.last_rejected ? "rejected" : "obeyed");
++             model.last_barred ? "barred" : (model.last_rejected ? "rejected" : "obeyed"));
 +  endtask
 +
-+  // send a tuple at the next edge
++  // send a tuple at the first edge that the beat before allows
 +  task automatic tuple_next_edge(string label);
 +    longint unsigned previous;
++    int gap;
 +    previous = edge_number;
++    gap = ready_gap();
 +    send(next_tuple());
-+    check_next_edge(previous, label);
++    check_next_edge(previous, label, gap);
 +  endtask
 +
 +  task automatic test_header_after_reset();
@@ -542,11 +698,11 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    swap();
 +    send_probes('1, '0, "before the resets");
 +
-+    // Reset clears the staging mask, so a swap after a rejected mask write
++    // Reset clears the staging mask, so a swap after a barred mask write
 +    // must leave every match bit 0.
 +    reset_then_send(header_command(OP_STAGE_MASK, header_bit(31), 8'd0, 3'd0, '1), "mask write with bit 31");
 +    status_command(OP_READ_STATUS, 1'b0, "status read right after it");
-+    check_next_edge(reset_high_edge + READY_EDGE, "status read");
++    check_next_edge(reset_high_edge + READY_EDGE, "status read", reset_beat_gap);
 +    swap();
 +    send_probes('0, '0, "after the swap with the staging mask still clear");
 +
@@ -564,11 +720,11 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +
 +    reset_then_send(header_command(OP_READ_STATUS, header_bit(28)), "status read with bit 28");
 +    status_command(OP_READ_STATUS, 1'b0, "status read right after it");
-+    check_next_edge(reset_high_edge + READY_EDGE, "status read");
++    check_next_edge(reset_high_edge + READY_EDGE, "status read", reset_beat_gap);
 +
 +    reset_then_send(header_command(OP_STAGE_ACCEPT, header_bit(25), CLOSED_ROW, 3'd4, '1), "accept row write with bit 25");
 +    status_command(OP_READ_STATUS, 1'b0, "status read right after it");
-+    check_next_edge(reset_high_edge + READY_EDGE, "status read");
++    check_next_edge(reset_high_edge + READY_EDGE, "status read", reset_beat_gap);
 +
 +    reset_then_send(header_command(8'hb0, header_bit(20)), "opcode b0 with bit 20");
 +    tuple_next_edge("tuple after opcode b0 with bit 20");
@@ -577,9 +733,10 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    // start with a valid read
 +    reset_then_send(header_command(OP_READ_STATUS, header_bit(24)), "status read with clear");
 +    expected_counts.push_back('{0, 0});
-+    send_header_rejected(OP_READ_COUNTERS, header_bit(21));
++    send_barred(OP_READ_COUNTERS, header_bit(21));
 +    check_first_ready("counter read with bit 21 after the status read");
 +    status_command(OP_READ_STATUS, 1'b0, "status read after the counter read with bit 21");
++    check_barred_release("status read after the counter read with bit 21");
 +
 +    // restore the mask
 +    send(command(OP_STAGE_MASK, 8'd0, 3'd0, 1'b0, '1));
@@ -601,13 +758,15 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    swap();
 +    send_tuples(20);
 +
-+    // Reject one command every edge, one in sixteen for its opcode or index
-+    // rather than its header bits.
++    // Reject one command at every edge that the ingress allows, one in
++    // sixteen for its opcode or index rather than its header bits.
 +    $display("[edge %0d] sending %0d rejected commands", edge_number, total);
 +    first = 0;
 +    for (int i = 0; i < total; i++) begin
 +      longint unsigned previous;
++      int gap;
 +      previous = edge_number;
++      gap = ready_gap();
 +      if (i % 16 == 15) begin
 +        beat = command(opcode_by_number(8 + i % 7), 8'($urandom()), 3'($urandom()), 1'($urandom()));
 +        if (i % 32 == 15) beat = command(OP_STAGE_BOUNDS, 8'($urandom_range(QUERIES, 255)), 3'($urandom()));
@@ -622,7 +781,8 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +      if (!model.last_rejected) fail($sformatf("model obeys command %h with header bits %b", beat.data[7:0], beat.data[31:19]));
 +      driven_rejected++;
 +      if (i == 0) first = edge_number;
-+      else if (edge_number != previous + 1) fail($sformatf("rejected command %0d accepted %0d edges after the one before", i, edge_number - previous));
++      else if (edge_number != previous + longint'(gap))
++        fail($sformatf("rejected command %0d accepted %0d edges after the one before, %0d expected", i, edge_number - previous, gap));
 +      if (i % 16384 == 16383) $display("[edge %0d] %0d rejected commands sent", edge_number, i + 1);
 +    end
 +    status_command(OP_READ_STATUS, 1'b0, "status read at saturation");
@@ -632,14 +792,14 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +      bit [7:0] opcode;
 +      opcode = opcode_by_number(number % 9);
 +      if (opcode inside {OP_READ_COUNTERS, OP_READ_STATUS} && number == 24) opcode = OP_SWAP;
-+      send_header_rejected(opcode, header_bit(number));
++      send_barred(opcode, header_bit(number));
 +    end
 +    status_command(OP_READ_STATUS, 1'b0, "status read at saturation after more header bits");
 +    status_command(OP_READ_STATUS, 1'b1, "status read with clear at saturation");
-+    send_header_rejected(OP_SWAP, header_bit(27));
++    send_barred(OP_SWAP, header_bit(27));
 +    check_first_ready("swap with bit 27 after the clearing read");
-+    send_header_rejected(OP_READ_STATUS, header_bit(19));
-+    send_header_rejected(OP_STAGE_MASK, header_bit(24));
++    send_barred(OP_READ_STATUS, header_bit(19));
++    send_barred(OP_STAGE_MASK, header_bit(24));
 +    status_command(OP_READ_STATUS, 1'b0, "status read after the clear at saturation");
 +    check_status_counts();
 +
@@ -648,4 +808,264 @@ diff -ru a/tb/spf_tb_tests.svh b/tb/spf_tb_tests.svh
 +    send_tuples(100);
 +    read_counters(1'b0);
 +    show_counts("header_saturation");
++  endtask
++
++  // Release 1.5: barred commands beside status reads, stops and staging
++  function automatic bit [7:0] stopping_opcode(int number);
++    case (number % 4)
++      0: return OP_SWAP;
++      1: return OP_BIST;
++      2: return OP_READ_COUNTERS;
++      default: return OP_READ_STATUS;
++    endcase
++  endfunction
++
++  // random header bits other than clear, at least one of them set
++  function automatic bit [31:19] other_header_bits();
++    bit [31:19] bits;
++    do bits = 13'($urandom()) & ~header_bit(24); while (bits == '0);
++    return bits;
++  endfunction
++
++  // one tuple with every column on one row, in each slot a row of its own
++  task automatic send_row_probes(bit [QUERIES-1:0] open_match, string label);
++    for (int first = 0; first < PROBE_ROWS - 1; first += SLOTS) begin
++      bit [TUPLE_BITS-1:0] tuples[SLOTS];
++      bit [SLOTS-1:0] present;
++      out_beat_t predicted;
++      for (int k = 0; k < SLOTS; k++) begin
++        for (int c = 0; c < COLUMNS; c++) tuples[k][CODE_BITS*c +: CODE_BITS] = {BUCKET_BITS'((first + k) % (PROBE_ROWS - 1)), 12'($urandom())};
++        present[k] = 1'b1;
++      end
++      send(tuple_beat(tuples, present, 1'b1));
++      predicted = model.expected[$];
++      for (int k = 0; k < SLOTS; k++) begin
++        if (predicted.data[SLOT_OUT_BITS*k +: QUERIES] != open_match)
++          fail($sformatf("%s: row probe %0d predicted %h, the probe set gives %h", label, (first + k) % (PROBE_ROWS - 1),
++                         predicted.data[SLOT_OUT_BITS*k +: QUERIES], open_match));
++      end
++    end
++  endtask
++
++  // barred STAGE_ACCEPT with bit 20, then a status read at the next edge
++  task automatic barred_then_status(bit clear, string label, bit [7:0] opcode = OP_STAGE_ACCEPT,
++                                    bit [31:19] header = header_bit(20));
++    longint unsigned previous;
++    send_barred(opcode, header, CLOSED_ROW, 3'($urandom_range(0, COLUMNS - 1)), '1);
++    previous = edge_number;
++    status_command(OP_READ_STATUS, clear, label);
++    check_next_edge(previous, label);
++  endtask
++
++  // E1: count of a barred command read by the status read right after it
++  task automatic test_header_status_read();
++    reset_and_wait();
++    start_counts();
++    stage_probe_set('1);
++    swap();
++    send_probes('1, '0, "before the barred writes");
++
++    // read without clear, then with clear
++    barred_then_status(1'b0, "status read right after a barred write");
++    status_command(OP_READ_STATUS, 1'b1, "status read with clear");
++    barred_then_status(1'b1, "status read with clear right after a barred write");
++    status_command(OP_READ_STATUS, 1'b0, "status read after the clear");
++    check_status_counts();
++
++    // count again after the clear
++    barred_then_status(1'b0, "status read right after a second barred write");
++    send_barred(OP_STAGE_ACCEPT, header_bit(20), CLOSED_ROW, 3'd5, '1);
++    send_barred(OP_STAGE_MASK, header_bit(20), 8'd0, 3'd0, '0);
++    send_errors(30, 40);
++    status_command(OP_READ_STATUS, 1'b0, "status read after more rejections");
++    check_status_counts();
++
++    // other barred and rejected commands right before a clearing read
++    barred_then_status(1'b1, "clearing read after opcode 50 with bit 20", 8'h50, header_bit(20));
++    barred_then_status(1'b1, "clearing read after STAGE_BOUNDS with bit 20", OP_STAGE_BOUNDS, header_bit(20));
++    barred_then_status(1'b1, "clearing read after STAGE_EDGE with clear", OP_STAGE_EDGE, header_bit(24));
++    barred_then_status(1'b1, "clearing read after STAGE_ACCEPT with bits 31 and 19", OP_STAGE_ACCEPT, header_bit(31) | header_bit(19));
++    begin
++      longint unsigned previous;
++      send(command(8'h00));
++      if (model.last_barred || !model.last_rejected) fail("opcode 00 not rejected alone");
++      driven_rejected++;
++      previous = edge_number;
++      status_command(OP_READ_STATUS, 1'b1, "clearing read after opcode 00");
++      check_next_edge(previous, "clearing read after opcode 00");
++    end
++    status_command(OP_READ_STATUS, 1'b0, "status read after the clearing reads");
++    check_status_counts();
++
++    // a barred stopping command, the read at its first ready edge
++    for (int number = 0; number < 4; number++) begin
++      send_barred(stopping_opcode(number), header_bit(20) | (number[0] ? header_bit(24) : '0));
++      status_command(OP_READ_STATUS, number[1], "status read right after a barred stopping command");
++      check_barred_release("status read after a barred stopping command");
++    end
++    status_command(OP_READ_STATUS, 1'b0, "status read after the barred stopping commands");
++    check_status_counts();
++
++    // a barred write at the first ready edge after a clearing read
++    status_command(OP_READ_STATUS, 1'b1, "clearing read");
++    send_barred(OP_STAGE_ACCEPT, header_bit(20), CLOSED_ROW, 3'd0, '1);
++    check_first_ready("barred write after the clearing read");
++    status_command(OP_READ_STATUS, 1'b0, "status read after it");
++    check_status_counts();
++
++    // none of the writes reached the active set
++    swap();
++    send_probes('1, '0, "after the swap");
++    show_counts("header_status_read");
++  endtask
++
++  // E2: barred stopping commands change nothing
++  task automatic test_header_stop_barred();
++    bit [QUERIES-1:0] second_mask;
++    reset_and_wait();
++    start_counts();
++    stage_probe_set('1);
++    swap();
++    send_probes('1, '0, "before the barred stopping commands");
++    send_errors(40, 30);
++    send_probes('1, '0, "with counts and errors held");
++
++    // a second set waits in staging
++    second_mask = {QUERIES/4{4'b1001}};
++    stage_probe_change(second_mask);
++    for (int number = 0; number < 4; number++) begin
++      bit [7:0] opcode;
++      opcode = stopping_opcode(number);
++      $display("[edge %0d] barred command %h with and without clear", edge_number, opcode);
++      for (int clear = 0; clear < 2; clear++) begin
++        bit [31:19] clear_bit;
++        clear_bit = clear ? header_bit(24) : '0;
++        send_barred(opcode, header_bit(20) | clear_bit);
++        send_barred(opcode, header_bit(20) | other_header_bits() | clear_bit);
++        send_barred(opcode, header_bit(19 + $urandom_range(0, 4)) | clear_bit);
++        send_barred(opcode, header_bit(25 + $urandom_range(0, 6)) | clear_bit);
++      end
++
++      // the counters, the counts and the active set are as before
++      send_probes('1, '0, "after the barred commands");
++      read_counters(1'b0);
++      status_command(OP_READ_STATUS, 1'b0, "status read after the barred commands");
++    end
++    check_status_counts();
++
++    // clear on a valid read still works, and the barred BIST left staging
++    read_counters(1'b1);
++    read_counters(1'b0);
++    swap();
++    send_probes(second_mask, second_mask, "after the swap of the second set");
++    show_counts("header_stop_barred");
++  endtask
++
++  // E3: exact stall of barred stopping commands in a tuple stream
++  task automatic test_header_stall();
++    in_beat_t beats[$];
++    reset_and_wait();
++    start_counts();
++    load_set(random_mask());
++    swap();
++    send_tuples(20);
++
++    // each stopping opcode between tuples, with and without clear
++    for (int i = 0; i < 48; i++) begin
++      bit [7:0] opcode;
++      bit [31:19] header;
++      opcode = stopping_opcode(i);
++      case ((i / 4) % 3)
++        0: header = header_bit(20);
++        1: header = other_header_bits();
++        default: header = header_bit(19 + $urandom_range(0, 12));
++      endcase
++      if (header == header_bit(24) || (i / 12) % 2 == 1) header |= header_bit(20);
++      if ((i / 24) % 2 == 1) header |= header_bit(24);
++      repeat ($urandom_range(1, 4)) beats.push_back(next_tuple(0));
++      beats.push_back(header_command(opcode, header, 8'($urandom()), 3'($urandom())));
++    end
++    repeat (4) beats.push_back(next_tuple(0));
++    send_unbroken(beats, "barred stopping commands between tuples");
++
++    // barred stopping commands back to back
++    beats.delete();
++    for (int i = 0; i < 8; i++) beats.push_back(header_command(stopping_opcode(i), header_bit(20) | ((i % 2) ? header_bit(24) : header_bit(19))));
++    repeat (4) beats.push_back(next_tuple(0));
++    send_unbroken(beats, "barred stopping commands back to back");
++    drain();
++
++    // a valid stopping command at H+3, its own stall unchanged
++    for (int number = 0; number < 4; number++) begin
++      bit [7:0] opcode;
++      opcode = stopping_opcode(number + 1);
++      send_tuples(4, 0);
++      send_barred(stopping_opcode(number), header_bit(20));
++      if (opcode == OP_BIST) opcode = OP_SWAP;
++      if (opcode == OP_READ_STATUS) status_command(opcode, 1'b0, "status read at H+3");
++      else send_command(opcode, 1'b0);
++      check_barred_release($sformatf("command %h after a barred stopping command", opcode));
++      send(next_tuple(0));
++      check_first_ready("tuple after the valid stopping command");
++    end
++
++    // under m_axis backpressure, where credits can hold ready at H+3
++    ready_percent = 35;
++    for (int i = 0; i < 60; i++) begin
++      bit [7:0] opcode;
++      opcode = stopping_opcode($urandom_range(0, 3));
++      send_tuples($urandom_range(0, 6), 0);
++      send_barred(opcode, random_bad_header(opcode), 8'($urandom()), 3'($urandom()));
++    end
++    send_tuples(20);
++    ready_percent = 100;
++    drain();
++    status_command(OP_READ_STATUS, 1'b0, "status read after the stream");
++    read_counters(1'b0);
++    check_status_counts();
++    show_counts("header_stall");
++  endtask
++
++  // E4: barred staging writes to every column leave the active set
++  task automatic test_header_stage_barred();
++    int number;
++    reset_and_wait();
++    start_counts();
++    stage_probe_set('1);
++    swap();
++    send_probes('1, '0, "before the barred writes");
++    send_row_probes('1, "before the barred writes");
++
++    // every kind to every column, through the header bits in turn
++    number = 0;
++    for (int c = 0; c < COLUMNS; c++) begin
++      for (int kind = 0; kind < 5; kind++) begin
++        bit [31:19] header;
++        bit [255:0] payload;
++        header = header_bit(19 + number % 13);
++        if (number % 5 == 4) header |= header_bit(20);
++        number++;
++        case (kind)
++          0: send_barred(OP_STAGE_ACCEPT, header, CLOSED_ROW, 3'(c), '1);
++          1: send_barred(OP_STAGE_EDGE, header, CLOSED_ROW, 3'(c), '1);
++          2: send_barred(OP_STAGE_EDGE, header, 8'(c % (PROBE_ROWS - 1)), 3'(c), '0);
++          3: send_barred(OP_STAGE_BOUNDS, header, 8'((11 * c + 3) % QUERIES), 3'(c), impossible_bounds());
++          default: begin
++            payload = '0;
++            payload[QUERIES-1:0] = {QUERIES/8{8'(1 << c)}};
++            send_barred(OP_STAGE_MASK, header, 8'($urandom()), 3'(c), payload);
++          end
++        endcase
++        send(next_tuple(0));
++      end
++    end
++    status_command(OP_READ_STATUS, 1'b0, "status read after the barred writes");
++
++    // swap the unchanged staging set in
++    swap();
++    send_probes('1, '0, "after the swap");
++    send_row_probes('1, "after the swap");
++    send_tuples(40);
++    check_status_counts();
++    show_counts("header_stage_barred");
 +  endtask
