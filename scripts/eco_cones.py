@@ -230,11 +230,12 @@ class Netlist:
 # its inputs' words. Nets of equal words compute the same function of the
 # same leaves, which the equivalence proof of the result then confirms.
 class Fingerprints:
-    def __init__(self, netlist, functions, leaves=None, mask=MASK):
+    def __init__(self, netlist, functions, leaves=None, mask=MASK, names=None):
         self.netlist = netlist
         self.functions = functions
         self.leaves = leaves
         self.mask = mask
+        self.names = names or {}
         self.memo = {}
 
     def leaf(self, name):
@@ -268,7 +269,7 @@ class Fingerprints:
                     raise SystemExit("eco_cones: %s/%s is unconnected" % (instance, name))
                 inputs.append((name, netlist.resolve(other)))
             return ("GATE", function), inputs
-        return ("LEAF", "%s/%s" % (instance, pin)), None
+        return ("LEAF", "%s/%s" % (self.names.get(instance, instance), pin)), None
 
     def of(self, net):
         net = self.netlist.resolve(net)

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Functional ECO on spare cells
 
-Reads a change written as gates of the spare kinds, maps each gate onto a
-free spare of its kind in the nearest cluster, checks the patched netlist
-against the synthesized netlist of the changed RTL, and writes the
-connections as Tcl for the layout.
+Reads a change written as gates and flip-flops of the spare kinds, maps
+each onto a free spare of its kind in the nearest cluster, checks the
+patched netlist against the synthesized netlist of the changed RTL, and
+writes the connections as Tcl for the layout. A spare flip-flop stands for
+a register of the changed RTL, whose name the patch gives.
 """
 
 import argparse
@@ -30,6 +31,7 @@ KIND_PINS = {
     "xor2": ("A", "B", "Y"),
     "buf2": ("A", "Y"),
     "buf4": ("A", "Y"),
+    "flop": ("D", "CLK", "QN"),
 }
 
 
@@ -51,6 +53,8 @@ def read_patch(path):
     gates = []
     moves = []
     sink_patterns = []
+    avoided = set()
+    beside = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -64,15 +68,26 @@ def read_patch(path):
                 if len(inputs) != len(KIND_PINS[kind]) - 1:
                     fail("%s: %s takes %d inputs" % (where, kind, len(KIND_PINS[kind]) - 1))
                 gates.append({"name": name, "kind": kind, "output": output, "inputs": inputs, "where": where})
+            elif words[0] == "flop":
+                if len(words) != 6:
+                    fail("%s: a flip-flop needs a name, an output net, its D and clock, and the register it stands for"
+                         % where)
+                name, output, data, clock, register = words[1:]
+                gates.append({"name": name, "kind": "flop", "output": output, "inputs": [data, clock],
+                              "register": register, "where": where})
             elif words[0] == "move" and len(words) == 3:
                 moves.append({"pin": words[1], "net": words[2], "where": where})
             elif words[0] == "sinks":
                 sink_patterns.extend(words[1:])
+            elif words[0] == "avoid" and len(words) >= 3:
+                avoided.add(words[1])
+            elif words[0] == "beside" and len(words) == 3:
+                beside[words[1]] = words[2]
             else:
                 fail("%s: cannot read '%s'" % (where, line.strip()))
     if not gates:
         fail("%s holds no gate" % path)
-    return gates, moves, sink_patterns
+    return gates, moves, sink_patterns, avoided, beside
 
 
 # Read cell sizes and placed components
@@ -180,7 +195,7 @@ def main():
     eco_cones.COMBINATIONAL = {cell for cell, pins in functions.items()
                                if pins and not eco_cones.SEQUENTIAL.match(cell)}
 
-    gates, moves, sink_patterns = read_patch(args.patch)
+    gates, moves, sink_patterns, avoided, beside = read_patch(args.patch)
     say("%d gates and %d moved pins in %s" % (len(gates), len(moves), args.patch))
     layout = Netlist(args.layout, args.top, eco_cones.DIRECTIONS)
     new = Netlist(args.new, args.top, eco_cones.DIRECTIONS)
@@ -219,7 +234,8 @@ def main():
 
     anchors = defaultdict(list)
     for gate in gates:
-        for net in gate["nets"]:
+        nets = gate["nets"][:1] if gate["kind"] == "flop" else gate["nets"]
+        for net in nets:
             if net not in outputs and net != "high":
                 anchors[gate["name"]].extend(net_places(net))
     for move in moves:
@@ -230,6 +246,19 @@ def main():
     for move in moves:
         if move["instance"] in places:
             pinned.setdefault(outputs[move["net"]]["name"], []).append(places[move["instance"]])
+    # A gate that the patch places beside a cell sits there
+    names = {gate["name"] for gate in gates}
+    for name, instance in beside.items():
+        if name not in names:
+            fail("the patch places %s, which is no gate of the change" % name)
+        if instance not in places:
+            fail("the patch places %s beside %s, which the layout does not place" % (name, instance))
+        pinned[name] = [places[instance]]
+    # A flip-flop sits beside the register whose clock net it joins
+    for gate in gates:
+        clock = gate["inputs"][1] if gate["kind"] == "flop" else ""
+        if clock.startswith("pin:") and clock[4:].rsplit("/", 1)[0] in places:
+            pinned[gate["name"]] = [places[clock[4:].rsplit("/", 1)[0]]]
     for name, points in pinned.items():
         position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     for _ in range(8):
@@ -256,7 +285,11 @@ def main():
     for spare in spares:
         if spare["name"] not in layout.cells:
             fail("spare %s of the map is not in the layout netlist" % spare["name"])
-        free[spare["kind"]].append(spare)
+        if spare["name"] not in avoided:
+            free[spare["kind"]].append(spare)
+    unknown = avoided - {spare["name"] for spare in spares}
+    if unknown:
+        fail("the patch avoids spares that the map does not list: %s" % " ".join(sorted(unknown)))
     cluster_high = {}
     for spare in spares:
         if spare["kind"] == "tiehi":
@@ -282,8 +315,9 @@ def main():
             if net is None or not net.startswith("spare_"):
                 fail("%s/%s is on %s, not on its tie net" % (spare, pin, net))
             tie_nets.add(net)
-        if layout.pins[spare].get("Y") is not None:
-            fail("%s/Y drives %s already" % (spare, layout.pins[spare]["Y"]))
+        output_pin = KIND_PINS[gate["kind"]][-1]
+        if layout.pins[spare].get(output_pin) is not None:
+            fail("%s/%s drives %s already" % (spare, output_pin, layout.pins[spare][output_pin]))
 
     # Apply the change to the layout netlist and compare every sink with the new netlist
     # Each net of the change takes the name that the layout will give it.
@@ -305,7 +339,7 @@ def main():
             if old is not None and (spare, pin) in layout.loads.get(old, []):
                 layout.loads[old].remove((spare, pin))
             layout.pins[spare][pin] = net
-            if pin == "Y":
+            if pin == KIND_PINS[gate["kind"]][-1]:
                 layout.driver[net] = (spare, pin)
             else:
                 layout.loads[net].append((spare, pin))
@@ -315,27 +349,48 @@ def main():
         layout.pins[move["instance"]][move["name"]] = net
         layout.loads[net].append((move["instance"], move["name"]))
 
+    # Give each used flip-flop the name of the register that it stands for
+    standing = {}
+    for gate in gates:
+        if gate["kind"] != "flop":
+            continue
+        register = gate["register"]
+        if register not in new.cells or not eco_cones.SEQUENTIAL.match(new.cells[register]):
+            fail("%s: %s is not a register of the new netlist" % (gate["where"], register))
+        if register in layout.cells:
+            fail("%s: register %s is in the layout already" % (gate["where"], register))
+        standing[register] = gate["spare"]["name"]
+    for instance, cell in new.cells.items():
+        if eco_cones.SEQUENTIAL.match(cell) and not cell.startswith("TIE") and instance not in layout.cells \
+                and instance not in standing:
+            fail("register %s of the new netlist has neither a cell in the layout nor a spare flip-flop" % instance)
+
     say("comparing every sink of the patched layout netlist with the new netlist")
     new_prints = Fingerprints(new, functions)
-    layout_prints = Fingerprints(layout, functions)
+    layout_prints = Fingerprints(layout, functions, names={spare: register for register, spare in standing.items()})
     unpatched = Netlist(args.layout, args.top, eco_cones.DIRECTIONS)
     unpatched_prints = Fingerprints(unpatched, functions)
     differ = []
     reached = []
     compared = 0
+    added = []
     for sink, net in sorted(sinks(new)):
         text = "%s/%s" % sink if sink[0] != "PORT" else sink[1]
         if any(matches(text, pattern) for pattern in args.ignore):
             continue
-        layout_net = layout.pins[sink[0]].get(sink[1]) if sink[0] != "PORT" else sink[1]
+        instance = standing.get(sink[0], sink[0])
+        layout_net = layout.pins[instance].get(sink[1]) if sink[0] != "PORT" else sink[1]
         if layout_net is None:
             fail("%s is not connected in the layout" % text)
         compared += 1
         new_word = new_prints.of(net)
         if new_word != layout_prints.of(layout_net):
             differ.append(text)
-        if new_word != unpatched_prints.of(unpatched.pins[sink[0]][sink[1]] if sink[0] != "PORT" else sink[1]):
+        if sink[0] in standing:
+            added.append("%s (%s)" % (text, instance))
+        elif new_word != unpatched_prints.of(unpatched.pins[sink[0]][sink[1]] if sink[0] != "PORT" else sink[1]):
             reached.append(text)
+    say("%d pins of added registers on spare flip-flops: %s" % (len(added), " ".join(added)))
     say("the change reaches %d of %d sinks: %s" % (len(reached), compared, " ".join(reached)))
     listed = [text for text in reached if not any(matches(text, pattern) for pattern in sink_patterns)]
     if listed:
