@@ -19,7 +19,10 @@ MAP_COLUMNS = ["name", "cell", "cluster", "kind", "x_um", "y_um", "orientation",
 USED_COLUMNS = ["spare", "kind", "cluster", "gate", "drives", "inputs", "distance_um"]
 INPUT_PINS = {"nand2": ("A", "B"), "nor2": ("A", "B"), "and2": ("A", "B"), "or2": ("A", "B"), "xor2": ("A", "B"),
               "inv": ("A",), "buf2": ("A",), "buf4": ("A",), "aoi21": ("A1", "A2", "B"), "oai21": ("A1", "A2", "B"),
-              "and3": ("A", "B", "C"), "or3": ("A", "B", "C"), "mux2": ("A1", "A2", "B1", "B2")}
+              "and3": ("A", "B", "C"), "or3": ("A", "B", "C"), "mux2": ("A1", "A2", "B1", "B2"), "flop": ("D", "CLK")}
+# Output pin of each kind, and the scan pins that a used flip-flop keeps on its cluster's tie net
+OUTPUT_PIN = {"flop": "QN"}
+HELD_PINS = {"flop": ("SE", "SI")}
 TIE_NET = re.compile(r"^spare_(c\d+)_low$")
 SHOWN = 8
 
@@ -516,6 +519,12 @@ def check_connections(report, design, spares, clusters, macros, used):
             continue
         pins = INPUT_PINS[spare["kind"]]
         lef_inputs = {pin for pin, data in macros[spare["master"]]["pins"].items() if data["direction"] == "INPUT"}
+        held = HELD_PINS.get(spare["kind"], ())
+        for pin in held:
+            on = spare_pins.get((name, pin), [])
+            if on != [f"spare_{spare['cluster']}_low"]:
+                used_misses.append(f"{name}/{pin} is on {', '.join(on) or 'no net'}, not its cluster's tie net")
+        lef_inputs -= set(held)
         if lef_inputs != set(pins):
             used_misses.append(f"{name} ({spare['master']}) has inputs {' '.join(sorted(lef_inputs))}, "
                                f"not {' '.join(pins)}")
@@ -536,16 +545,17 @@ def check_connections(report, design, spares, clusters, macros, used):
 
         # Hold the output to a net that something uses
         drives = row["drives"]
-        on = spare_pins.get((name, "Y"), [])
+        output = OUTPUT_PIN.get(spare["kind"], "Y")
+        on = spare_pins.get((name, output), [])
         if on != [drives]:
-            used_misses.append(f"{name}/Y drives {', '.join(on) or 'no net'}, not {drives}")
+            used_misses.append(f"{name}/{output} drives {', '.join(on) or 'no net'}, not {drives}")
             continue
         net = nets[drives]
         others = len(net["pins"]) + len(net["ports"]) - 1
         drivers = [f"{other}/{pin}" for other, pin in net["pins"] if pin_direction(design, macros, other, pin) == "OUTPUT"]
         if not others:
-            used_misses.append(f"{name}/Y is alone on {drives}")
-        if drivers != [f"{name}/Y"]:
+            used_misses.append(f"{name}/{output} is alone on {drives}")
+        if drivers != [f"{name}/{output}"]:
             used_misses.append(f"{drives} is driven by {', '.join(drivers)}")
         say(f"{report.level}: used {name} drives {drives} ({others} other pin{'s' if others != 1 else ''}) "
             f"from {' '.join(row['inputs'])}")
@@ -582,6 +592,8 @@ def check_connections(report, design, spares, clusters, macros, used):
                 if spare["cluster"] == cluster and name not in used:
                     expected.update((name, pin) for pin, data in macros[spare["master"]]["pins"].items()
                                     if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND"))
+                elif spare["cluster"] == cluster:
+                    expected.update((name, pin) for pin in HELD_PINS.get(spare["kind"], ()))
             held = set(net["pins"])
             for name, pin in sorted(held - expected):
                 if name in used:

@@ -14,9 +14,14 @@ set block [ord::get_db_block]
 set x1 {}
 set handle [open $::env(ECO_NETS)]
 while {[gets $handle name] >= 0} {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set wire [$net getWire]
   if {$wire eq "NULL"} {
-    error "eco: $name has no wire"
+    # A net that keeps only its driver has nothing to check
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco: $name has no wire"
+    }
+    continue
   }
   set box [$wire getBBox]
   if {$x1 eq ""} {
