@@ -61,20 +61,24 @@ names = ["s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_
 reason = "bits 128k+127 to 128k+120 of a beat are ignored in slots 0, 1 and 3 (Pauraque-SPF interface, Tuple beats); slot 2's byte carries command payload bits and is read"
 
 # The spared top with functional ECO 2 in metal only
-# The change connects spare cells of the spared top and routes the changed
-# nets on M2 to M4, with every other net's wiring held. It leaves every cell,
-# fill and decap included, where it stood, and changes M1 to M4 and the vias
-# V1 to V3 only: the new wiring lies on M2 to M4 with its vias, and the tie
-# nets that it cuts reached M4 (run record eco2-03).
+# The change connects spare cells of the spared top, five flip-flops among
+# them, and routes the changed nets on M2 to M4, with every other net's
+# wiring held. It leaves every cell, fill and decap included, where it stood.
+# The rejected net between the decoder's NOR2 and the count enable's NAND2
+# loses its wiring on M5 and M6, so M1 to M6 and the vias V1 to V5 change
+# (run record eco2-05).
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_c99_flop_0", "spare_c99_flop_1", "spare_c276_flop_1", "spare_c269_flop_0", "spare_c69_flop_1"]
+reason = "the five spare flip-flops that ECO 2 uses join the clock tree at the leaf nets of the registers beside them: the header bits' slot registers, the ingress's stop register and the staging bounds memory's read registers"
 
 # Size of the change
-# No cell is added or moved. The nets rerouted are the change's own: its 14
-# new nets, the 20 existing nets whose pins it changes, and the tie nets of
-# the 11 clusters whose spares it uses (run record eco2-03).
+# No cell is added or moved. The nets rerouted are the change's own: its new
+# nets, the existing nets whose pins it changes, the four clock leaf nets
+# that its flip-flops join and the tie nets of the clusters whose spares it
+# uses (run record eco2-05).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -85,4 +89,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 102
