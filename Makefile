@@ -260,6 +260,7 @@ FLAT_STA ?= sta -no_splash -exit
 FLAT_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
 FLAT_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane
 FLAT_WORK ?= $(SIGNOFF_RUNS)/flat
+FLAT_NETS ?=
 
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
@@ -267,7 +268,8 @@ flat-timing:
 	  sdc=$(TOP_SDC); [ $$mode != capture ] || sdc=$(TOP_CAPTURE_SDC); \
 	  for corner in $(FLAT_CORNERS); do \
 	    FLAT_TOP=$(FLAT_TOP_RUN) FLAT_LANE=$(FLAT_LANE_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM FLAT_NETS=$(FLAT_NETS) \
+	    FLAT_NETS_OUT=$(FLAT_WORK)/$$mode-$$corner-nets.tsv \
 	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode-$$corner.log 2>&1 & \
 	  done; \
 	done; \

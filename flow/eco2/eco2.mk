@@ -47,7 +47,7 @@ ECO2_MAP_COMMAND = $(call spare_check,top,$(ECO2_START)/6_final.def,$(SPARES_CHE
   python3 scripts/eco_spares.py --top spf_top --patch $(ECO2_PATCH) --layout $(ECO2_START)/6_final.v --new $(ECO2_NETLIST) \
   --def $(ECO2_START)/6_final.def --spare-map $(ECO2_SPARE_MAP) --lef $(ECO2_LEFS) --lib $(ECO2_CELL_LIBS) \
   --ignore 'scan_out*' 'u_lane*/scan_in*' --prefix eco2 --out $(ECO2_MAP)/connect.tcl --used $(ECO2_MAP)/used.tsv \
-  --nets $(ECO2_MAP)/nets.txt
+  --nets $(ECO2_MAP)/nets.txt --registers $(ECO2_MAP)/registers.tsv
 
 eco2-map: $(ECO2_MAP_STAMP)
 
@@ -129,12 +129,20 @@ eco2-layers:
 	  | tee $(ECO2_BUILD)/layers.txt
 
 # Prove the routed ECO 2 top equal to the patched RTL
-# As for the top, the spared lanes are compared at their pins with their own timing view.
+# As for the top, the spared lanes are compared at their pins with their own timing view. Each spare
+# flip-flop that the change uses takes, in the proof's copy of the netlist, the name of the register
+# that it stands for, so that the search pairs the two.
 .PHONY: equiv-eco2
 
+ECO2_EQUIV_NETLIST := $(ECO2_BUILD)/equiv-netlist/6_final.v
+
 equiv-eco2: eco2
+	mkdir -p $(dir $(ECO2_EQUIV_NETLIST))
+	awk 'NR == FNR { if ($$1 ~ /^spare_/) { name[$$1] = $$2; listed++ } next } \
+	  $$2 in name { $$2 = "\\" name[$$2] " "; renamed++ } { print } END { if (renamed != listed) exit 1 }' \
+	  $(ECO2_MAP)/registers.tsv $(ECO2_RESULTS)/6_final.v > $(ECO2_EQUIV_NETLIST)
 	$(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(shell readlink -f $(ECO2_BUILD))/equiv \
-	  TOP_EQUIV_NETLIST=$(ECO2_RESULTS)/6_final.v TOP_EQUIV_RTL="$(ECO2_RTL)" TOP_EQUIV_STAGES=$(ECO2_SYNTH)/stages \
+	  TOP_EQUIV_NETLIST=$(ECO2_EQUIV_NETLIST) TOP_EQUIV_RTL="$(ECO2_RTL)" TOP_EQUIV_STAGES=$(ECO2_SYNTH)/stages \
 	  TOP_EQUIV_LANE_VIEWS=$(SPARES_LANE_VIEWS)
 
 # Run the project's own checks on the ECO 2 top
@@ -146,7 +154,7 @@ ECO2_RUN = $(SIGNOFF_RUNS)/spf_top_eco2
 eco2-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory flat-timing $(SPARES_LANE_ARGS) FLAT_TOP_RUN=$(ECO2_RUN) \
-	  FLAT_WORK=$(SIGNOFF_RUNS)/flat-eco2 || failed=1; \
+	  FLAT_WORK=$(SIGNOFF_RUNS)/flat-eco2 FLAT_NETS=$(ECO2_MAP)/nets.txt || failed=1; \
 	$(MAKE) --no-print-directory check-targets $(SPARES_LANE_ARGS) CHECK_TOP_RUN=$(ECO2_RUN) || failed=1; \
 	$(MAKE) --no-print-directory drop-check $(SPARES_LANE_ARGS) DROP_TOP_RUN=$(ECO2_RUN) \
 	  DROP_DEF=$(ECO2_RESULTS)/6_final.def DROP_WORK=$(SIGNOFF_RUNS)/drop-eco2 || failed=1; \
