@@ -110,8 +110,11 @@ move _55533_/A2 resume_barred
 # flip-flop and the saturation from an inverter. The decoder splits the
 # rejected term over both inputs of that NAND2, the accept and edge decodes
 # going with the saturation, so the flip-flop takes both inputs, and the
-# release flag of a barred stopping command.
-gate count_d          aoi21 count_d          pin:remap44724/A pin:remap44724/B barred_stop
+# release flag of a barred stopping command, buffered at both ends of its
+# 130 um to the count.
+gate barred_near      buf4  barred_near      barred_stop
+gate barred_far       buf4  barred_far       barred_near
+gate count_d          aoi21 count_d          pin:remap44724/A pin:remap44724/B barred_far
 flop rejected_late    count_enable     count_d pin:u_cmd_decode.read_status$_SDFF_PP0_/CLK u_cmd_decode.rejected_late_n$_DFF_P_
 gate not_saturated    inv   not_saturated    pin:remap45085/B
 move remap44724/A count_enable
@@ -120,6 +123,7 @@ move remap44724/B not_saturated
 beside stage_north u_ingress.slot_code[47]$_DFFE_PP_
 beside high_north u_ingress.slot_code[31]$_DFFE_PP_
 beside count_d remap45086
+beside barred_near spare_c269_flop_0
 avoid spare_c75_and2_3 its output pin meets the cluster's cut tie net in an end-of-line fault on M2 in every route
 
 sinks u_cmd_decode.* u_ingress.stopped_q$_SDFF_PP0_/D u_ingress.tready_q$_SDFF_PP0_/D
