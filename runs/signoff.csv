@@ -79,11 +79,11 @@ spf_top_eco2,excepted_endpoints,128
 spf_top_eco2,exceptions,8
 spf_top_eco2,hold_slack_ns,0.008224
 spf_top_eco2,period_ns,0.74
-spf_top_eco2,power_mw,522.299
-spf_top_eco2,setup_slack_ns,-0.170931
-spf_top_eco2,synth_cells,32790
-spf_top_eco2,timed_endpoints,116455
-spf_top_eco2,wire_length_um,1.38467e+06
+spf_top_eco2,power_mw,522.316
+spf_top_eco2,setup_slack_ns,0.021319
+spf_top_eco2,synth_cells,32860
+spf_top_eco2,timed_endpoints,116475
+spf_top_eco2,wire_length_um,1.38554e+06
 spf_top_spares,bench_bist_cycles,7718
 spf_top_spares,bench_cycles,9513
 spf_top_spares,bench_latency_cycles,6
