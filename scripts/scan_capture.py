@@ -274,8 +274,12 @@ class Tracer:
         raise ValueError(f"{self.netlist.name}: a clock pin is driven from {net}")
 
 
+# Registers of the synthesized netlist that stand on spare flip-flops of the routed one
+UNSCANNED = set()
+
+
 def is_spare(name):
-    return name.split("/")[-1].startswith("spare_")
+    return name.split("/")[-1].startswith("spare_") or name in UNSCANNED
 
 
 def read_functions(paths):
@@ -643,6 +647,21 @@ def plan_captures(logic, roots, gate_names, slots, sizes, generator, most):
 
 
 def prepare(args):
+    # Take the registers that stand on spare flip-flops as unscanned
+    # Such a flip-flop is on no chain, so its value at a capture is unknown in both netlists, and the flops that
+    # it reaches there compare as unknown.
+    used_spares = []
+    if args.unscanned:
+        with open(args.unscanned) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 2 and fields[0].startswith("spare_"):
+                    UNSCANNED.add(fields[1])
+                    used_spares.append(fields[0])
+        if not UNSCANNED:
+            print(f"scan_capture: FAIL {args.unscanned} lists no register")
+            return 1
+        say(f"{len(UNSCANNED)} registers stand on spare flip-flops and are on no chain: {' '.join(sorted(UNSCANNED))}")
     os.makedirs(args.out, exist_ok=True)
     outputs = read_outputs(args.models)
     functions = read_functions(args.models)
@@ -762,6 +781,43 @@ def prepare(args):
         total = polarity ^ (after & 1)
         for position, (flop, _) in enumerate(flops):
             rows.append((chain, position, flop, polarities[position] ^ total, polarities[position], gate_of[flop]))
+
+    # Mark the flops that a used spare flip-flop reaches at a capture
+    # Their captured value depends on a register that no chain loads, so they are left out of the comparison.
+    reached = set()
+    if used_spares:
+        top = netlists["routed top"]
+        loads = {}
+        for name, (cell, pins) in top.instances.items():
+            for pin, bits in pins.items():
+                if pin not in outputs.get(cell, ()):
+                    for bit in bits:
+                        loads.setdefault(top.resolve(bit), []).append((name, pin))
+        for spare in used_spares:
+            if spare not in top.instances:
+                print(f"scan_capture: FAIL used spare {spare} is not in the routed top")
+                return 1
+        frontier = [top.resolve(top.instances[spare][1]["QN"][0]) for spare in used_spares]
+        seen = set(frontier)
+        while frontier:
+            net = frontier.pop()
+            for name, pin in loads.get(net, []):
+                cell, pins = top.instances[name]
+                if is_flop(cell):
+                    if pin == "D" and not is_spare(name):
+                        reached.add(name)
+                    continue
+                if is_macro(cell) or cell == "spf_lane":
+                    continue
+                for out in outputs.get(cell, ()):
+                    for bit in pins.get(out, []):
+                        bit = top.resolve(bit)
+                        if bit not in seen:
+                            seen.add(bit)
+                            frontier.append(bit)
+        say(f"{len(reached)} flops take a used spare flip-flop's value at a capture and are left out of the comparison")
+    with open(os.path.join(args.out, "unscanned_reach.txt"), "w") as handle:
+        handle.writelines(f"{name}\n" for name in sorted(reached))
 
     # List the memories of both levels
     macros = []
@@ -937,6 +993,8 @@ def compare(args):
     if set(plan) != {"captures", "spare_flops"}:
         raise ValueError(f"plan.tsv gives {sorted(plan)}, not the captures and spare flops")
     captures = plan["captures"]
+    with open(os.path.join(args.out, "unscanned_reach.txt")) as handle:
+        unscanned_reach = {line.strip() for line in handle if line.strip()}
     count = len(rows)
     failures = 0
 
@@ -1026,6 +1084,8 @@ def compare(args):
         for index, (chain, position, flop, to_out, gate) in enumerate(rows):
             got = unloaded[index]
             want = expected[index]
+            if flop in unscanned_reach:
+                continue
             if got not in "01" or want not in "01":
                 unknown.append(index)
                 continue
@@ -1050,11 +1110,11 @@ def compare(args):
                       f"{'closed' if gate in shut else 'open' if gate else ''}".rstrip())
             if len(indices) > SHOWN:
                 print(f"scan_capture: {len(indices) - SHOWN} more {label} lines of capture {capture} not shown")
-        compared.append(count - len(unknown))
+        compared.append(count - len(unknown) - len(unscanned_reach))
         total_mismatches += len(mismatches)
         total_unknown += len(unknown)
         failures += problems > 0
-        say(f"capture {capture}: {count - len(unknown)} flops compared, {len(mismatches)} mismatches, {len(unknown)} "
+        say(f"capture {capture}: {compared[-1]} flops compared, {len(mismatches)} mismatches, {len(unknown)} "
             f"unknown, {len(gates) - len(shut)} gates open, {held} flops held")
 
     # Report the clock gates never opened or never closed
@@ -1077,7 +1137,8 @@ def compare(args):
     low = min(compared) if compared else 0
     print(f"scan_capture: {'PASS' if passed else 'FAIL'} {captures} captures, {low} flops compared in each, "
           f"{total_mismatches} mismatches, {total_unknown} unknown, {len(covered)} of {len(gates)} clock gates opened "
-          f"and closed, {plan['spare_flops']} spare flops left out")
+          f"and closed, {plan['spare_flops']} spare flops left out, {len(unscanned_reach)} flops left out that a "
+          f"used spare flip-flop reaches")
     return 0 if passed else 1
 
 
@@ -1094,6 +1155,7 @@ def main():
     setup.add_argument("--models", nargs="+", required=True, help="cell and macro models, read for their pins and functions")
     setup.add_argument("--seed", type=int, default=1)
     setup.add_argument("--max-captures", type=int, default=128)
+    setup.add_argument("--unscanned", help="table of used spare flip-flops and the registers that they stand for")
     setup.add_argument("--out", required=True)
     check = commands.add_parser("compare", help="compare the unloads with the expectation")
     check.add_argument("--out", required=True)

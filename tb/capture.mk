@@ -59,7 +59,7 @@ scan-capture:
 	python3 scripts/scan_capture.py prepare --top-routed $(CAPTURE_TOP_ROUTED) --lane-routed $(CAPTURE_LANE_ROUTED) \
 	  --top-synth $(CAPTURE_TOP_SYNTH) --lane-synth $(CAPTURE_LANE_SYNTH) --top-map $(CAPTURE_TOP_MAP) \
 	  --lane-map $(CAPTURE_LANE_MAP) --models $(CAPTURE_SOURCES) --seed $(CAPTURE_SEED) --max-captures $(CAPTURE_MAX) \
-	  --out $(CAPTURE_BUILD)
+	  $(if $(CAPTURE_UNSCANNED),--unscanned $(CAPTURE_UNSCANNED)) --out $(CAPTURE_BUILD)
 	printf '%s\n' +incdir+$(CAPTURE_BUILD) $(CAPTURE_SOURCES) $(abspath $(CAPTURE_LANE_ROUTED) $(CAPTURE_TOP_ROUTED)) \
 	  $(CURDIR)/tb/spf_capture_tb.sv > $(CAPTURE_BUILD)/routed.f
 	printf '%s\n' +incdir+$(CAPTURE_BUILD) +define+CAPTURE_EXPECT $(CAPTURE_SOURCES) \

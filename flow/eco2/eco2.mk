@@ -165,6 +165,7 @@ eco2-checks:
 	  SCAN_BUILD=$(SIM_BUILD)/eco2/scan || failed=1; \
 	$(MAKE) --no-print-directory scan-capture CAPTURE_TOP_ROUTED=$(ECO2_RESULTS)/6_final.v \
 	  CAPTURE_LANE_ROUTED=$(SPARES_LANE_RESULTS)/6_final.v CAPTURE_TOP_SYNTH=$(ECO2_NETLIST) \
+	  CAPTURE_UNSCANNED=$(ECO2_MAP)/registers.tsv \
 	  CAPTURE_MACROS="$(wildcard $(ECO2_SRC)/sim/macros/*.sv)" CAPTURE_BUILD=$(SIM_BUILD)/eco2/capture || failed=1; \
 	$(MAKE) --no-print-directory check-spares-eco2 || failed=1; \
 	$(MAKE) --no-print-directory equiv-eco2 || failed=1; \
