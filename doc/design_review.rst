@@ -7,9 +7,10 @@ R1 to R9 come from the first review and S1 to S3 from a second review of the
 changed architecture. Rows C1 to C12 are faults found while the layout was
 closed for sign-off, C13 a fault found in use of release 1.1, C14 and C15
 weaknesses of release 1.2 that release 1.3 closes, and C16 a weakness of the
-command format that release 1.4 closes. All faults were fixed except R9, C1
-and C12; C16 is fixed in function, but its metal-only layout misses timing. The last column says
-which covering runs have passed and which are still to be made.
+command format that release 1.5 closes. Rows E1 to E4 come from a review of
+the release 1.5 change before its layout. All faults were fixed except R9, C1
+and C12. The last column says which covering runs have passed and which are
+still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,27 @@ which covering runs have passed and which are still to be made.
      - ``make check-targets`` bounds that drop from the lane's own via currents and the arrays' places, and adds it as a third term of the shared budget: at most 2.97 mV (0.42%) on VDD and 2.20 mV (0.31%) on VSS (run record ir-03).
      - ``make check-targets``, seen to fail on a DEF without the arrays over one lane and on a missing current file (run record ir-03)
    * - C16
-     - Release 1.3 ignores bits 23 to 19 and 31 to 25 of a command beat, and ``clear`` on every command but the two reads. A driver that sets them by mistake is obeyed silently (a ``SWAP`` with bit 28 set swaps), and a later release cannot give those bits a meaning, because a release 1.3 block would act on such a command as if they were clear.
+     - Release 1.3 ignores bits 23 to 19 and 31 to 25 of a command beat, and ``clear`` on every command but the two reads. A driver that sets them by mistake is obeyed silently (a ``SWAP`` with bit 28 set swaps), and a later release cannot give those bits a meaning, because a release 1.3 block would act on such a command as if they were clear. Release 1.4 rejected such a beat without stopping the ingress, which put a 13-bit OR of port bits into the port cycle's stop decode; it missed setup at SS by 171 ps and did not sign off (run record eco2-03), so its rule is withdrawn and release 1.4 is not for use.
      - medium
-     - Functional ECO 2 (release 1.4): a command beat with any of bits 31 to 19 set, but for ``clear`` on ``READ_COUNTERS`` and ``READ_STATUS``, is rejected, does not stop the ingress and is counted in ``rejected_commands`` (*Pauraque-SPF interface*, Command beats). Made in metal alone on 14 spare cells of the spared top; it misses setup at SS by up to 171 ps on the header-bit path to the stop decode (run record eco2-03, listed in ``signoff/pending``).
-     - bench tests ``header_bits``, ``header_clear``, ``header_flow``, ``header_back_to_back``, ``header_after_reset`` and ``header_saturation`` on the patched RTL, passing, all six failing on the release 1.3 RTL, and the release 1.3 bench failing on the patched RTL only at commands with barred headers; 18 of 19 hand mutants killed, the survivor proved equivalent (run record eco2-01); sign-off of ``spf_top_eco2`` with its equivalence, RTL and frozen checks passing and its setup open (run record eco2-03)
+     - Functional ECO 2 of release 1.5: a barred command beat (any of bits 31 to 19 set, but for ``clear`` on ``READ_COUNTERS`` and ``READ_STATUS``) is rejected with no effect of any kind and counted once, and one with a stopping opcode holds ``s_axis_tready`` low for exactly two cycles (*Pauraque-SPF interface*, Command beats). Three registers take the header bits at the accepting edge, so nothing new lies between the ports and the stop decode. Made in metal alone on 47 spares of the spared top, five of them flip-flops (run record eco2-05).
+     - bench runs of run record eco2-04, passing on the patched RTL, failing on the release 1.3 and 1.4 RTL, and the release 1.3 and 1.4 benches failing on the patched RTL only at barred commands; hand mutants in run record eco2-04; sign-off of ``spf_top_eco2`` (run record eco2-05)
+   * - E1
+     - A ``STAGE_ACCEPT`` with bit 20 set must reach the ``rejected_commands`` registers, about 290 um east of the header registers, in the cycle after its decode. Three OR levels, an AND, three or four buffers and the counter's next state take 710 to 850 ps of about 550.
+     - high
+     - The count takes its enable from a register one edge later, which holds the decoder's rejected term with the barred staging commands and the saturation, and the release flag of a barred stopping command (*Pauraque-SPF specification* and RTL patch of ECO 2). No status beat is read before that edge.
+     - bench test ``header_status_read`` (a barred ``STAGE_ACCEPT`` directly before ``READ_STATUS``, with and without ``clear``, counted exactly once), passing; worst path to ``rejected_commands`` +32.7 ps at SS on the sign-off run's parasitics, to the count register +158.5 ps (run record eco2-05)
+   * - E2
+     - For a ``READ_STATUS`` with ``clear`` and bit 20 set, ``read_status`` and ``read_clear`` (beside the collector) and ``swap_start`` and ``bist_start`` (middle of the spine) must load 0 at the next edge. A flag computed from the slot registers, gated at the decode near the ingress and carried across the spine, takes 630 to 730 ps of about 550.
+     - high
+     - The flag comes from registers at the accepting edge, and each pulse is gated near its register, with the flag that its opcode needs (clear allowed on the reads, barred on ``SWAP`` and ``BIST``), so that the flag's one buffered trip south runs beside the decode.
+     - bench test ``header_stop_barred`` (barred ``SWAP``, ``BIST``, ``READ_COUNTERS`` and ``READ_STATUS``, with and without ``clear``, changing nothing), passing; worst paths at SS on the sign-off run's parasitics: ``read_status`` +58.4 ps, ``read_clear`` +63.4 ps, ``read_counters`` +84.2 ps, ``bist_start`` +127.0 ps, ``swap_start`` +167.6 ps (run record eco2-05)
+   * - E3
+     - For a barred ``SWAP``, the resume must reach ``stopped_q`` and ``tready_q`` in one cycle. The six-level form misses by 54 to 132 ps at the stop decode's final gate, the merged five-level form lands between +30 and -35 ps, and ``readback_done`` to ``tready_q`` gains a level.
+     - medium
+     - The stall is two cycles: the release flag is registered at the first edge after acceptance and joins the resume term, ORed with ``readback_done``, at the second (*Pauraque-SPF interface*, Stopping commands and the ingress).
+     - bench test ``header_stall`` (the exact two-cycle stall after each barred stopping command while tuples flow), passing; worst paths at SS on the sign-off run's parasitics: ``tready_q`` +40.7 ps and ``stopped_q`` +91.6 ps, neither from the release flag, and the release register's input +42.4 ps (run record eco2-05)
+   * - E4
+     - Gated late, the flag must cross 400 to 460 um to the staging write registers of columns 3 to 5, 640 to 720 ps of about 640.
+     - medium
+     - The staging write decodes are gated at their last common gate, 30 um from the header registers, by one AND3 of the two flags, before the decode's own buffers carry them east.
+     - bench test ``header_stage_barred`` (barred ``STAGE_*`` to every column, then a ``SWAP`` and tuples, the active set unchanged), passing; worst paths at SS on the sign-off run's parasitics to ``write_accept`` and ``write_edge`` of columns 3 to 5: +107.7 to +189.3 ps, and to the staging mask +40.2 ps (run record eco2-05)

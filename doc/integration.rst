@@ -11,39 +11,42 @@ with BIST collars and 76 scan chains. The port behaviour is given in
 specification*. Each figure in this guide names the run that measured it,
 and *Runs* lists every run with its record.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 hands over the spared top of release 1.3 with functional ECO 2
+Release 1.5 hands over the spared top of release 1.3 with functional ECO 2
 made in metal alone, and the spared lane of release 1.3 unchanged. For you
 it changes one thing in function: a command beat with any of bits 31 to 19
 of ``s_axis_tdata`` set, but for ``clear`` (bit 24) on ``READ_COUNTERS`` and
-``READ_STATUS``, is rejected. It has no effect, does not stop the ingress,
-and is counted in ``rejected_commands`` (*Pauraque-SPF interface*, Command
-beats). A driver that leaves stray data in those bits, which release 1.3
-ignored, must clear them.
+``READ_STATUS``, is barred. It is rejected with no effect of any kind and
+counted in ``rejected_commands``, and one with a stopping opcode holds
+``s_axis_tready`` low for exactly two cycles (*Pauraque-SPF interface*,
+Command beats). A driver that leaves stray data in those bits, which release
+1.3 ignored, must clear them.
 
 The ECO moved, added, removed and resized no cell, filler and decap
-included. It connects 14 spare cells of 11 clusters of the top and reroutes
-45 nets, and it changes the masks M1, V1, M2, V2, M3, V3 and M4 alone: the
-base layers, V4 to V9, M5 to M9 and Pad are those of release 1.3 (run
-top-eco2-03, run record eco2-03). The pins, LEF outline, bumps, clock trees
-and supply grid are unchanged. The hand-off adds ``masks/spf_top_masks.tsv``,
-which lists each routing and cut mask as changed or not, and the top's
-spare map marks each used spare with the net that it drives, with the
-remaining spares counted by cluster and kind in
-``spares/spf_top_spare_remaining.tsv``.
+included. It connects 47 spare cells of 21 clusters of the top, five of them
+flip-flops, and reroutes 104 nets, and it changes the masks M1 to M6 and V1
+to V5 alone: the base layers, V6 to V9, M7 to M9 and Pad are those of release
+1.3 (run top-eco2-12, run record eco2-05). The pins, LEF outline, bumps and
+supply grid are unchanged, and the clock trees gain only the five
+flip-flops, each on the leaf net of the registers beside it. The hand-off
+lists each routing and cut mask as changed or not in
+``masks/spf_top_masks.tsv``, and the top's spare map marks each used spare
+with the net that it drives, with the remaining spares counted by cluster
+and kind in ``spares/spf_top_spare_remaining.tsv``. The five flip-flops are
+on no scan chain (see Known limitations).
 
-The change misses timing at SS. The path from the header-bit ports
-``s_axis_tdata[31:19]`` through the spares to the ingress's ready, stop and
-opcode registers is 171 ps too long at SS in the func and bist modes (setup
--170.9 ps at ``u_ingress.tready_q``); at FF it has 125 ps to spare and hold
-holds. Every other path is as in release 1.3. At SS, release 1.4 therefore
-needs those thirteen inputs no later than 129 ps after the mean clock
-arrival at the port registers, against the 300 ps that the other tuple
-inputs have, or a clock period longer by 171 ps. The top's timing views
-carry the path, so a chip-level timing run shows it. The top is not signed
-off: its sign-off run is open on this setup miss and on the static drop.
+The top signs off apart from the static drop, whose sign-off analysis
+cannot serve a top with hardened lanes (see Supply drop): setup +21.3 ps and
+hold +8.2 ps, as in release 1.3, with the paths through the change at
++32.7 ps setup at SS and +8.5 ps hold at FF.
+
+Release 1.4 made ECO 2 with a rule under which a barred command did not stop
+the ingress. That put the header check on the port path to the stop decode,
+which missed setup at SS by 171 ps, and release 1.4 did not sign off. Its
+rule is withdrawn and release 1.4 is not for use. It stays buildable from
+its tag.
 
 Release 1.3
 -----------
@@ -113,11 +116,11 @@ The target has three parts, and each can also be run alone.
 The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
 and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
 holds the four lanes, so you need the lane folder only when you time or
-check the block flat. The hand-off of release 1.4 (run record handoff-05)
+check the block flat. The hand-off of release 1.5 (run record handoff-06)
 was written from the layouts of the spared lane and the ECO 2 top. Where a
 figure below names runs lane-22 and eco1-13, the clean build of release 1.2
-(commit 57cef8f), it was measured there and holds for release 1.4 unless
-Release 1.4 or Known limitations says otherwise.
+(commit 57cef8f), it was measured there and holds for release 1.5 unless
+Release 1.5 or Known limitations says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -582,26 +585,37 @@ level, and its first line names the DEF that it was written from. The
 lane's map is in the lane's own coordinates, and each of the four lanes
 holds all of it (see Instantiating and clocking for the lanes' places).
 
-Release 1.4 makes the first such change, functional ECO 2, with
-``flow/eco2`` (run record eco2-03). To make a metal-only change:
+Release 1.5 makes the first such change that signs off, functional ECO 2,
+with ``flow/eco2`` (run record eco2-05; release 1.4's form of it missed
+timing, run record eco2-03). To make a metal-only change:
 
-#. Write the change as gates of the spare kinds, and find in the final DEF
-   the nets that it reads and the pins that it takes over. Every net that
-   gains or loses a pin is routed again, so take each input from a net whose
-   wiring stays on the layers that you mean to change: ECO 2 took three of
-   its header bits after their first hold buffer, because the nets from
-   their input buffers reach M5 and M6.
-#. Place each gate near what it connects to, and a gate that drives a pin of
-   the existing logic at that pin's cell. The spares are RVT and mostly of
-   drive 1, and at SS each level of ECO 2 cost 50 to 105 ps with its wire,
-   so time the change before you commit to metal alone: a path from the
-   ports that must reach logic 80 um away cannot be met so (ECO 2 missed by
-   about 180 ps, see Known limitations).
+#. Register what comes from the ports before it reaches logic far away. The
+   spares are RVT and mostly of drive 1, and at SS each level cost 60 to 160
+   ps with its wire and load, so a port path that must reach logic 80 um
+   away cannot be met in metal (release 1.4 missed by 171 ps). A spare
+   flip-flop that samples a port stands beside the port's own registers and
+   joins their clock leaf net, so that it lies in the port register window,
+   and its hold from the port at FF may need a spare buffer.
+#. Gate each register that the change affects at the latest point that the
+   flag reaches in time, and give the decode the gate's fastest pin. Time the
+   structure with the router's timer before you commit to it: in ECO 2 the
+   staging mask, which loads at the edge after the decode with 104 ps to
+   spare, needed the flag from a spare flip-flop through one buffer and one
+   AND3, within 30 um.
+#. Let a spare flip-flop drive one buffer beside it, and buffer both ends of
+   a long wire. A spare flip-flop that drove six loads took 247 ps.
+#. Write the change as gates and flip-flops of the spare kinds in a patch
+   table, and find in the final DEF the nets that it reads and the pins that
+   it takes over. Every net that gains or loses a pin is routed again, so
+   take each input from a net whose wiring stays on the layers that you mean
+   to change. Where that is impossible, as for ECO 2's rejected net on M5
+   and M6, the layers change.
 #. Cut the inputs of each spare that you use off the cluster's tie net, and
    leave the other spares of the cluster on it. At the top, 304 of the 354
    tie nets reach M4, and a cut tie net is routed again on its own layers,
    so M4 changes unless every cluster that you use keeps its tie net on M1 to
-   M3.
+   M3. A used flip-flop keeps its scan enable and scan input on the tie net
+   unless you stitch it into a chain.
 #. Connect every input of each spare that you use and its output. A pin that
    must be 1 takes the TIEHI's output; use a spare whose other inputs your
    logic drives, because the spare check fails a used spare with an input
@@ -609,10 +623,17 @@ Release 1.4 makes the first such change, functional ECO 2, with
 #. Route only the changed nets and hold every other wire. The router moves
    the neighbours of a net that it routes, so ``flow/eco2`` routes in a
    scratch database in which every other net is special with its wires as
-   fixed shapes, and splices the routed nets into the DEF.
+   fixed shapes, splices the routed nets into the DEF, checks the spliced
+   layout with every wire a regular one, and turns a violation on a changed
+   net into a blockage for another round. A spare whose pins meet a cut tie
+   net in every round can be left out of the mapping.
 #. Keep the base layers as they are. Move, add, remove or resize no cell,
    and leave the fillers and decaps in place. Logic that the change no
    longer needs stays where it is.
+#. Prove the routed netlist equal to the changed RTL. The proof pairs a spare
+   flip-flop with the register that it stands for only by name, so
+   ``make equiv-eco2`` gives each one that name in the proof's copy of the
+   netlist.
 
 The change's sign-off configuration holds it to metal only with a
 ``[frozen]`` table whose start is the spared level's final DEF and whose
@@ -854,16 +875,17 @@ Known limitations
    * - Limitation
      - Figure
      - Source
-   * - The top is not signed off. Its sign-off run is open on the setup
-       miss of ECO 2 and on the static drop, and the lane is signed off
-     - ECO 2 top SIGNOFF OPEN, spared lane SIGNOFF PASS
-     - runs top-eco2-03 and lane-spares-05
-   * - ECO 2, made in metal alone, misses setup at SS from the header-bit
-       ports ``s_axis_tdata[31:19]`` to the ingress's ready, stop and
-       opcode registers. At SS those inputs need to arrive 171 ps earlier
-       than the other tuple inputs, or the clock must be slower
-     - -170.9 ps at ``u_ingress.tready_q``, 3 endpoints; +125.1 ps at FF
-     - run top-eco2-03, run record eco2-03
+   * - The top is signed off but for the static drop, whose sign-off
+       analysis cannot serve a top with hardened lanes; the lane is signed
+       off
+     - ECO 2 top SIGNOFF OPEN on the drop alone, spared lane SIGNOFF PASS
+     - runs top-eco2-12 and lane-spares-06
+   * - ECO 2's five spare flip-flops are on no scan chain. Their input logic
+       is not observed in scan test, and with the header ports held at 0 in
+       test their flags stay at 1, so those flags' stuck-at-1 faults go
+       untested. No ATPG was run
+     - 5 flip-flops, about 21 gates of input logic
+     - run record eco2-05
    * - The top's Liberty views at SS and FF ask more hold at
        ``m_axis_tready`` than the routed top needs, by more than the 1% or
        0.5 ps within which every other figure agrees. The views are safe to
@@ -905,12 +927,12 @@ Known limitations
        flip-flops unchanged
      - run record capture-02
    * - ``make signoff`` exits with an error, because the project's check of
-       the shared drop budget takes the top's open sign-off figure, and flat
-       timing fails on ECO 2's setup miss
+       the shared drop budget takes the top's open sign-off figure
      - 4.79% against 3%, and 2.01% with the stand-in's figure, both with
-       the lane pin shapes' term; flat setup -181.3 ps at SS
-     - runs top-spares-01 and top-eco2-03, run record ir-03
+       the lane pin shapes' term
+     - runs top-spares-01 and top-eco2-12, run record ir-03
    * - A metal-only change at the top that cuts a tie net changes M4, because
        304 of the top's 354 tie nets reach M4
-     - ECO 2: 11 tie nets cut, masks M1 to M4 and V1 to V3 changed
-     - run record eco2-03
+     - ECO 2: 21 tie nets cut; masks M1 to M6 and V1 to V5 changed, M5 and
+       M6 for the decoder's rejected net
+     - run record eco2-05

@@ -903,7 +903,7 @@ it is made as an ECO: its RTL, model and testbench changes are patches under
 ``eco/``, which ``make`` applies to a copy of the sources in ``build/``, so
 the frozen sources and the release 1.1 database still rebuild unchanged. The
 patched RTL is synthesized as the frozen top was, and ``flow/eco1`` takes the
-changed logic cones into the frozen top's routed database. From release 1.4
+changed logic cones into the frozen top's routed database. From release 1.5
 a change is made in metal alone: ``flow/eco2`` maps it onto the spare cells
 of the spared top (see Spare cells) and routes only the nets that it
 changes. The patches of each ECO apply after those of the ECOs before it.
@@ -928,15 +928,23 @@ The lanes are not changed.
      - Review row C13: both counters saturate at 65,535 and only a reset,
        which also clears the query sets, starts them again
    * - 2 (``eco/02_header_bits``)
-     - 1.4
-     - A command beat with any of bits 31 to 19 set, but for ``clear`` on
-       ``READ_COUNTERS`` and ``READ_STATUS``, is rejected (see
-       *Pauraque-SPF interface*, Command beats). The ingress takes such a
-       beat in with opcode bit 7 set, so it stops nothing and the decoder
-       rejects and counts it as an unknown opcode. Made in metal alone on 14
-       spare cells; no flip-flop is added.
+     - 1.5
+     - A barred command beat (any of bits 31 to 19 set, but for ``clear``
+       on ``READ_COUNTERS`` and ``READ_STATUS``) is rejected with no effect
+       and counted once, and one with a stopping opcode holds
+       ``s_axis_tready`` low for two cycles (see *Pauraque-SPF interface*,
+       Command beats). Three registers of the ingress take, at every edge,
+       whether any of bits 25 to 19, the same without bit 24, or bits 31 to
+       26 is set. The decoder gates each register that a command loads with
+       the flag that its opcode needs, registers the rejected term with the
+       saturation for the count one edge later, and the ingress releases a
+       barred stopping command from a register at the second edge. Made in
+       metal alone on 47 spare cells, five of them flip-flops, which are on
+       no scan chain.
      - Review row C16: release 1.3 obeys a command with header bits set as if
-       they were clear, so those bits cannot carry later options
+       they were clear, so those bits cannot carry later options. Release
+       1.4's form, which did not stop the ingress, put the header check on
+       the port path to the stop decode and did not sign off; it is withdrawn
 
 Spare cells
 -----------

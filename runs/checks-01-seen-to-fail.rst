@@ -152,8 +152,7 @@ capture-02.
 The scripts of the ECO 2 stage failed on their bad inputs as run record
 eco2-03 lists: ``scripts/eco_spares.py`` on a patch without one moved pin
 and on a patch that lists too few sinks, ``scripts/def_splice.py`` on a
-violation report that names a changed net and on a routed DEF without one
-changed net, ``scripts/eco_drc.py`` on the first route round's three
+routed DEF without one changed net, ``scripts/eco_drc.py`` on the first route round's three
 violations, ``scripts/handoff/mask_list.py`` on a comparison with a moved
 cell and on one without its component lines, and
 ``scripts/block_picture.py --mark-listed`` on a table naming a cell that the
@@ -163,3 +162,30 @@ the equivalence proofs are the check there. ``make check-spares-eco2``
 failed on six broken copies of the ECO 2 top, see run record eco2-02.
 ``make check-releases`` now holds 19 files, the 13 of releases 1.1 and 1.2
 and six of the spared lane and top of release 1.3.
+
+Release 1.5
+-----------
+
+``scripts/def_splice.py`` no longer fails on a scratch violation that names
+a changed net: it reports it, and the rule check of the spliced layout
+decides (run record eco2-05). It still fails on a changed net with two or
+more pins and no wiring.
+
+``scripts/eco_spares.py`` with spare flip-flops failed on a patch whose
+count register's input left out the accept and edge decodes (three sinks,
+``rejected_commands[0]``, ``[1]`` and the register's D, differed from the
+synthesis), on a patch naming a register that the synthesis had under
+another name (``is not a register of the new netlist``), and on an RTL with
+a fourth header register that no spare stood for (``has neither a cell in
+the layout nor a spare flip-flop``).
+
+``make check-spares-eco2`` with used flip-flops failed on two broken copies
+of the ECO 2 top's final DEF: with ``spare_c99_flop_1``'s scan enable taken
+off its tie net, and with its clock put back on the tie net::
+
+    check_spares: top: used spares: MISS spare_c99_flop_1/SE is on no net, not its cluster's tie net
+    check_spares: top: used spares: MISS spare_c99_flop_1/CLK is on tie net spare_c99_low, the table gives clknet_leaf_304_clk
+
+The renaming step of ``make equiv-eco2`` exits 1 when a spare of its table
+is missing from the netlist (seen with a table naming
+``spare_c99_flop_9``).
