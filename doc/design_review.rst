@@ -157,7 +157,7 @@ still to be made.
      - ``make check-targets`` bounds that drop from the lane's own via currents and the arrays' places, and adds it as a third term of the shared budget: at most 2.97 mV (0.42%) on VDD and 2.20 mV (0.31%) on VSS (run record ir-03).
      - ``make check-targets``, seen to fail on a DEF without the arrays over one lane and on a missing current file (run record ir-03)
    * - C16
-     - Release 1.3 ignores bits 23 to 19 and 31 to 25 of a command beat, and ``clear`` on every command but the two reads. A driver that sets them by mistake is obeyed silently (a ``SWAP`` with bit 28 set swaps), and a later release cannot give those bits a meaning, because a release 1.3 block would act on such a command as if they were clear. Release 1.4 rejected such a beat without stopping the ingress, which put a 13-bit OR of port bits into the port cycle's stop decode; it missed setup at SS by 171 ps and did not sign off (run record eco2-03), so its rule is withdrawn and release 1.4 is not for use.
+     - Release 1.3 ignores bits 23 to 19 and 31 to 25 of a command beat, and ``clear`` on every command but the two reads. A driver that sets them by mistake is obeyed silently (a ``SWAP`` with bit 28 set swaps), and a later release cannot give those bits a meaning, because a release 1.3 block would act on such a command as if they were clear. Release 1.4 rejected such a beat without stopping the ingress, which put a 13-bit OR of port bits into the port cycle's stop decode; it missed setup at SS by 171 ps and did not sign off (run record eco2-03), so its rule is withdrawn and release 1.4 is not for use. It stays buildable from its tag.
      - medium
      - Functional ECO 2 of release 1.5: a barred command beat (any of bits 31 to 19 set, but for ``clear`` on ``READ_COUNTERS`` and ``READ_STATUS``) is rejected with no effect of any kind and counted once, and one with a stopping opcode holds ``s_axis_tready`` low for exactly two cycles (*Pauraque-SPF interface*, Command beats). Three registers take the header bits at the accepting edge, so nothing new lies between the ports and the stop decode. Made in metal alone on 47 spares of the spared top, five of them flip-flops (run record eco2-05).
      - bench runs of run record eco2-04, passing on the patched RTL, failing on the release 1.3 and 1.4 RTL, and the release 1.3 and 1.4 benches failing on the patched RTL only at barred commands; hand mutants in run record eco2-04; sign-off of ``spf_top_eco2`` (run record eco2-05)

@@ -499,6 +499,30 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - top-eco2-04 to top-eco2-09
+     - release 1.5's ECO 2 top, six layouts, sign-off slack and frozen checks (``--only slack,frozen``), run record eco2-05
+     - -457.9, -308.9, -80.6, -16.3, +8.8, +21.3
+     - -13,880 to 0
+     - +8.2 (-0.2 in the fourth)
+     - -
+     - -
+     - 194,887 die
+   * - top-eco2-10
+     - release 1.5's ECO 2 top, sixth layout, whole sign-off: SIGNOFF FAIL on the slew of the release flag's net (0.546 ns at SS) and on the record's setup figure of release 1.4 (tree of commit e9e3540)
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
+   * - top-eco2-11
+     - release 1.5's ECO 2 top, last layout, whole sign-off with ``--record`` (tree of commit a769a6c)
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -583,7 +607,17 @@ trials of its structure and runs top-eco2-01 and top-eco2-02 in
 ``eco2-03-metal-only-layout.rst``. Runs lane-spares-05 and top-eco2-03 are
 the clean build of release 1.4 (``release-1.4-clean-build.rst``), with its
 views in ``handoff-05-release-views.rst`` and its CI rehearsal in
-``ci-05-rehearsal.rst``.
+``ci-05-rehearsal.rst``. Release 1.4 is withdrawn.
+
+Release 1.5 makes ECO 2 again under a new rule: its bench, model and hand
+mutants are in ``eco2-04-bench-and-mutants.rst``, and its layout, the six
+trials of its structure (runs top-eco2-04 to top-eco2-09) and runs
+top-eco2-10 and top-eco2-11 in ``eco2-05-metal-only-release-1.5.rst``, with
+the worst paths through each rerouted net in ``eco2-05-net-paths-SS.tsv``
+and ``eco2-05-net-paths-FF.tsv``. Runs lane-spares-06 and top-eco2-12 are
+the clean build of release 1.5 (``release-1.5-clean-build.rst``), with its
+views in ``handoff-06-release-views.rst`` and its CI rehearsal in
+``ci-06-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.
