@@ -913,12 +913,11 @@ Known limitations
        your own full checks on the merged GDS
      - DRC on 403 of 2,014 windows, clean
      - run top-44
-   * - Two control mutants of the top survive the sign-off mutant check.
-       Mutant 91, a lost carry of a match counter, is caught by
-       ``make sim-collector``. Mutant 109, a second take of lanes 0 and 1's
-       BIST fail flags, is shown equal by reasoning only
-     - 18 of 20 control mutants caught
-     - run top-44, run record mutants-01
+   * - A control mutant of the top survives the sign-off mutant check: a
+       lost carry of a match counter (mutant 92 at the ECO 2 top), which
+       ``make sim-collector`` catches
+     - 19 of 20 control mutants caught, one other proved equivalent
+     - run top-eco2-12, run record mutants-01
    * - The scan capture simulation forces the memories' read words, so the
        memories' read path is not exercised in capture, and about 18,000
        flip-flops whose load enable is logic rather than a clock gate do not
