@@ -897,8 +897,8 @@ Known limitations
    * - The port registers lie within the specification's 30 ps of their
        mean clock arrival with little to spare at SS. The M8 straps added
        after routing put 0.8 ps on it
-     - 27.7 ps at SS, 20.5 ps at TT, 19.2 ps at FF
-     - runs eco1-13, top-spares-01 and top-eco2-03, run record ir-02
+     - 27.7 ps at SS, 20.5 ps at TT, 19.1 ps at FF (ECO 2 top)
+     - runs eco1-13, top-spares-01 and top-eco2-12, run record ir-02
    * - The memories have a typical timing view only, so timing near them
        and all power figures are estimates
      - Derate of 10% on the memories
