@@ -989,5 +989,5 @@ spares-01 derives the mix, D and the count, and ``make check-spares`` holds
 each final layout to its plan. A metal-only change lists the spares that it
 uses, with the net that each drives, and the spare check then holds the
 used spares to that list and the others to their ties (``make
-check-spares-eco2`` for ECO 2, which uses 14 spares of 11 clusters at the
+check-spares-eco2`` for ECO 2, which uses 47 spares of 21 clusters at the
 top).
