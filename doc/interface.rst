@@ -192,7 +192,8 @@ packet.
    * - 511 to 256
      - ``payload``
 
-Bits 255 to 32 are ignored. Bits 31 to 19 are header bits that must be
+Payload bits above those that the opcode uses are ignored. Bits 255 to 32
+are ignored. Bits 31 to 19 are header bits that must be
 zero, but for ``clear`` (bit 24) of ``READ_COUNTERS`` and ``READ_STATUS``.
 From release 1.5, a command beat with any other of these bits set, whatever
 its opcode, is barred. It is rejected (see below) and has no effect of any
@@ -256,8 +257,8 @@ or (from release 1.5) a barred command is rejected: it has no effect and is
 counted once in the status field ``rejected_commands``, and every status beat
 of a ``READ_STATUS`` accepted after it includes that count. A rejected
 command does not stop the ingress, but for a barred one with a stopping
-opcode. ``STAGE_MASK`` and the stopping
-commands ignore ``index`` and ``column``.
+opcode. ``STAGE_BOUNDS`` ignores ``column``, and ``STAGE_MASK`` and the
+stopping commands ignore ``index`` and ``column``.
 
 The staging set is written only by ``STAGE_*`` commands and by BIST, and read
 only by ``SWAP``. A swap leaves it unchanged, so a second swap copies the same
@@ -285,9 +286,9 @@ credit limit or a reset holds it low. No beat is accepted at H+1 and H+2.
    * - ``SWAP``
      - once the whole new set is active, so the first tuple accepted afterwards is filtered with the new set
    * - ``BIST``
-     - once the status beat that reports the run has entered the output queue
+     - once the status beat that reports the run has entered the output queue: sampled high again at edge H+7,718, unless the credit limit holds it low
    * - ``READ_COUNTERS``, ``READ_STATUS``
-     - once the last beat of the readback packet has entered the output queue
+     - once the last beat of the readback packet has entered the output queue: with ``m_axis_tready`` high from H, sampled high again at H+5 (``READ_STATUS``) or H+20 (``READ_COUNTERS``) when every earlier beat was handshaked before H, and at most 5 edges later otherwise; the credit limit can hold it longer
 
 A readback is taken after the match beats of every tuple accepted before the
 command have been counted and queued, and no tuple is accepted until the
@@ -416,7 +417,8 @@ Latency and throughput
 ----------------------
 
 A tuple beat accepted at edge H is handshaked on ``m_axis`` at edge H+6 when
-the output queue is empty and ``m_axis_tready`` is high. A beat accepted at
+every earlier beat has been handshaked by edge H+5 and ``m_axis_tready`` is
+high at H+6. A beat accepted at
 edge H is handshaked at most 7 edges later (edge H+7) when ``m_axis_tready``
 is sampled high at every edge from H to its handshake, the edge H included,
 also after an earlier stall of ``m_axis``. A beat accepted at an edge that
@@ -448,7 +450,8 @@ again.
   ``rst_n`` at L. A beat handshaked on ``m_axis`` at or before L+1 is
   delivered. Every beat accepted before L and not handshaked by L+1 is
   discarded, and every command accepted before L that has not completed is
-  abandoned.
+  abandoned. A staging write accepted before L is kept (the staging mask is
+  then cleared, as below).
 * Reset clears the active query mask, the staging mask, every match counter
   and status field, the output queue and every pipeline stage. The contents
   of the 61 memories and the bounds flip-flops are kept, but the active mask

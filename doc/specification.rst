@@ -258,23 +258,23 @@ ingress, is derived below for a ``SWAP`` accepted at edge H.
      - Event
    * - H-1
      - Last tuple before the swap accepted. It samples the lane macros at H+1 and the old bounds at H+2
+   * - H+2
+     - ``u_swap`` takes its start pulse, after the command has been registered in ``u_ingress`` and decoded; its stall count starts at 2
    * - H+3
-     - ``u_swap`` starts, after the command has been registered in ``u_ingress`` and decoded
-   * - H+4
      - Staging row 0 addressed
-   * - H+8
+   * - H+7
      - Row 0 written in the lanes (staging read register, swap bus register, lane bus input register, write)
-   * - H+260
-     - ``u_swap`` signals the end as the bus takes row 254
-   * - H+262
+   * - H+259
+     - ``u_swap`` registers the end as the bus register takes row 254
+   * - H+261
      - First tuple after the swap accepted, one edge after ``u_ingress`` has seen the end
-   * - H+263
+   * - H+262
      - Row 255 written in the lanes
-   * - H+264
+   * - H+263
      - The first new tuple samples the lane macros, one edge after the last write
 
-The stall is then 261 edges (H+1 to H+261) against the limit of 350. The
-lanes have drained before the first write at H+8, because the last old tuple
+The stall is then 260 edges (H+1 to H+260) against the limit of 350. The
+lanes have drained before the first write at H+7, because the last old tuple
 used the macros and bounds at H+2. The end of the swap is signalled two rows
 early, so the first new tuple overlaps the last two row writes and still
 reads the new set.
