@@ -261,14 +261,16 @@ FLAT_TOP_RUN ?= $(SIGNOFF_RUNS)/spf_top
 FLAT_LANE_RUN ?= $(SIGNOFF_RUNS)/spf_lane
 FLAT_WORK ?= $(SIGNOFF_RUNS)/flat
 FLAT_NETS ?=
+# Ports from which a mode must time paths: capture is the one mode that times scan_en.
+FLAT_CAPTURE_FROM ?= scan_en
 
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
 	@for mode in $(FLAT_MODES); do \
-	  sdc=$(TOP_SDC); [ $$mode != capture ] || sdc=$(TOP_CAPTURE_SDC); \
+	  sdc=$(TOP_SDC); from=; [ $$mode != capture ] || { sdc=$(TOP_CAPTURE_SDC); from="$(FLAT_CAPTURE_FROM)"; }; \
 	  for corner in $(FLAT_CORNERS); do \
 	    FLAT_TOP=$(FLAT_TOP_RUN) FLAT_LANE=$(FLAT_LANE_RUN) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM FLAT_NETS=$(FLAT_NETS) \
+	    FLAT_SDC=$$sdc FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM FLAT_NETS=$(FLAT_NETS) FLAT_FROM="$$from" \
 	    FLAT_NETS_OUT=$(FLAT_WORK)/$$mode-$$corner-nets.tsv \
 	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode-$$corner.log 2>&1 & \
 	  done; \
@@ -277,7 +279,7 @@ flat-timing:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    grep '^flat_timing: ' $(FLAT_WORK)/$$mode-$$corner.log | tail -n 2; \
+	    grep '^flat_timing: ' $(FLAT_WORK)/$$mode-$$corner.log | grep -v '^flat_timing: mode '; \
 	    grep -q '^flat_timing: pass ' $(FLAT_WORK)/$$mode-$$corner.log || failed=1; \
 	  done; \
 	done; \

@@ -50,8 +50,8 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 
   # Give scan enable the cycles of a shift period
-  # Sign-off times the scan_en paths in shift at 10 ns, and holds scan_en at 0
-  # in func and bist. Timed at 740 ps here, they made the resizer build a tree of
+  # Sign-off times the scan_en paths in capture at 10 ns, and holds scan_en in
+  # func, bist and shift. Timed at 740 ps here, they made the resizer build a tree of
   # about 3,500 cells for a speed that scan_en never runs at. The hold check stays
   # at the launch edge, so scan_en still gets its hold repair.
   set_multicycle_path -setup 13 -from [get_ports scan_en]
@@ -79,7 +79,8 @@ set_output_delay {*}$outside -max $lane_share $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 # Test ports
-# scan_en and test_mode fan out to every flop of the lane, so they get half the period inside.
+# scan_en fans out to every scan flop and clock gate of the lane, so the test ports get half the period inside.
+# test_mode is held by case analysis in every mode, so its delay times nothing.
 set test_share [expr {0.50 * $clock_period}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set test_outputs [get_ports scan_out*]

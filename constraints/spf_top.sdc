@@ -124,6 +124,8 @@ set_input_delay {*}$outside -max $result_budget [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # Reset and test ports
+# scan_en is timed from its port in capture (spf_top_capture.sdc). test_mode
+# is held by case analysis in every mode, so its delay times nothing.
 set other_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $port_budget $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs

@@ -93,11 +93,40 @@ if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne ""} {
   puts "flat_timing: $timed listed nets timed"
 }
 
+# Time the listed ports
+# A mode that must time a port, as capture times scan_en, lists it: the port
+# must start setup and hold paths, and their worst slack and the number of
+# endpoints that it reaches are written. A port that case analysis holds
+# starts no path, and the check fails.
+set port_failed 0
+if {[info exists ::env(FLAT_FROM)] && $::env(FLAT_FROM) ne ""} {
+  foreach name $::env(FLAT_FROM) {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      puts "flat_timing: FAIL no port $name"
+      exit 1
+    }
+    foreach kind {max min} {
+      report_checks -from $port -path_delay $kind -format full_clock_expanded -digits 1
+      set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
+      if {[llength $paths] == 0} {
+        puts "flat_timing: FAIL no $kind path from $name in $mode"
+        set port_failed 1
+        continue
+      }
+      set worst [get_property [lindex $paths 0] slack]
+      puts [format "flat_timing: %s %s from %s %s slack %.1f ps over %d endpoints" $mode $corner $name \
+        [dict get {max setup min hold} $kind] $worst [llength $paths]]
+    }
+  }
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
 puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $setup_total $hold]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $port_failed} {
   puts "flat_timing: FAIL $mode $corner"
   exit 1
 }
