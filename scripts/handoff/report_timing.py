@@ -67,7 +67,15 @@ def read_flat(folder, mode, corner):
         raise ReportError(f"no flat timing log {path}")
     paths = read_paths(path, 1.0)
     summary = verdict = None
+    ports = {}
     for line in path.read_text().splitlines():
+        match = re.match(r"flat_timing: (\w+) (\w+) from (\S+) (setup|hold) slack (\S+) ps over (\d+) endpoints$", line)
+        if match:
+            if (match.group(1), match.group(2)) != (mode, corner):
+                raise ReportError(f"{path} reports {match.group(1)} {match.group(2)}")
+            entry = ports.setdefault(match.group(3), {})
+            entry[match.group(4)] = float(match.group(5))
+            entry["endpoints"] = int(match.group(6))
         match = re.match(r"flat_timing: (\w+) (\w+) setup WNS (\S+) ps TNS (\S+) ps, hold WNS (\S+) ps$", line)
         if match:
             if (match.group(1), match.group(2)) != (mode, corner):
@@ -84,7 +92,10 @@ def read_flat(folder, mode, corner):
             raise ReportError(f"{path} lists no {check} path")
         if abs(min(listed) - figure) > 0.051:
             raise ReportError(f"{path}: worst listed {check} path {min(listed):.1f} ps, closing figure {figure:.1f} ps")
-    return {"setup": summary[0], "hold": summary[1], "verdict": verdict, "paths": paths, "source": path}
+    for port, entry in ports.items():
+        if "setup" not in entry or "hold" not in entry:
+            raise ReportError(f"{path} gives {port} no setup or no hold figure")
+    return {"setup": summary[0], "hold": summary[1], "verdict": verdict, "paths": paths, "source": path, "ports": ports}
 
 
 def read_run(folder, mode, corner, report):
@@ -130,6 +141,15 @@ def section(title, text, results):
             item = results[(mode, corner)]
             rows.append([mode, corner, f"{item['setup']:+.1f}", f"{item['hold']:+.1f}"])
     lines += table(["Mode", "Corner", "Worst setup slack (ps)", "Worst hold slack (ps)"], rows)
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for port, entry in sorted(results[(mode, corner)].get("ports", {}).items()):
+                rows.append([mode, corner, name(port), f"{entry['setup']:+.1f}", f"{entry['hold']:+.1f}",
+                             f"{entry['endpoints']:,}"])
+    if rows:
+        lines += ["A mode that must time a port lists the worst slack of the paths that start there.", ""]
+        lines += table(["Mode", "Corner", "Port", "Setup slack (ps)", "Hold slack (ps)", "Endpoints"], rows)
     lines += [f"The {SHOWN} worst paths of each check follow, as the reports list them.", ""]
     rows = []
     for mode in MODES:

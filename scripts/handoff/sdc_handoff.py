@@ -55,13 +55,20 @@ def read_calls(path):
     if not calls:
         raise HandoffError(f"{path} records no exception or derate")
 
-    # Mark a case value that a later call sets anew on the same objects
-    # The capture constraints read the shift ones and hold scan_en at 0 in place of 1.
+    # Mark a case value that a later call sets anew or removes on the same objects
+    # The capture constraints read the shift ones and free scan_en, which they hold at 1. A removal leaves
+    # nothing in the written SDC, so it is marked as well.
     for index, call in enumerate(calls):
+        if call["command"] == "unset_case_analysis":
+            if not call["names"]:
+                raise HandoffError(f"{call['file']} line {call['line']}: unset_case_analysis names no object")
+            call["used"] = True
+            continue
         if call["command"] != "set_case_analysis":
             continue
         for later in calls[index + 1:]:
-            if later["command"] == "set_case_analysis" and call["names"] and call["names"] <= later["names"]:
+            if later["command"] in ("set_case_analysis", "unset_case_analysis") and call["names"] \
+                    and call["names"] <= later["names"]:
                 call["used"] = True
                 break
     return calls

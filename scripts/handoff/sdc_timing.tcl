@@ -115,8 +115,9 @@ proc record_call {command arguments} {
 
 if {$role eq "write"} {
   set record_file [open $::env(SDC_WRITTEN).calls w]
-  foreach short $recorded {
-    set command set_$short
+  # unset_case_analysis is logged too: a mode that frees a port held by the constraints it reads (capture frees scan_en)
+  # leaves the earlier case out of the written SDC.
+  foreach command [concat [lmap short $recorded {string cat set_ $short}] unset_case_analysis] {
     rename ::$command ::recorded_$command
     proc ::$command {args} [format {
       record_call %s $args

@@ -10,6 +10,8 @@ VIEWS_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VIEWS_SCRIPTS := $(CURDIR)/scripts/handoff
 VIEWS_STA ?= $(FLAT_STA)
 VIEWS_PYTHON ?= python3
+VIEWS_LANE_CAPTURE_SDC := $(CURDIR)/constraints/spf_lane_capture.sdc
+VIEWS_TOP_CAPTURE_SDC := $(CURDIR)/constraints/spf_top_capture.sdc
 VIEWS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Inputs from the layout and the sign-off runs
@@ -89,12 +91,15 @@ $(VIEWS_LANE)/spf_lane_%.spef: $(VIEWS_LANE_SPEF)/%.spef
 views_budgets = BUDGETS_NETLIST=$(3) BUDGETS_DESIGN=$(2) BUDGETS_LIB_DIR=$(VIEWS_LIB_DIR) BUDGETS_SDC=$(4) BUDGETS_MODE=$(5) \
   $(if $(6),BUDGETS_BLOCK_LIB=$(6)) BUDGETS_OUT=$(1)/budgets/$(2)_$(5).sdc $(VIEWS_STA) $(VIEWS_SCRIPTS)/budgets_ports.tcl
 
-$(VIEWS_LANE)/spf_lane_budgets.rst: $(VIEWS_LANE_NETLIST) $(LANE_SDC) $(VIEWS_SCRIPTS)/budgets_ports.tcl $(VIEWS_SCRIPTS)/budgets_table.py
+$(VIEWS_LANE)/spf_lane_budgets.rst: $(VIEWS_LANE_NETLIST) $(LANE_SDC) $(VIEWS_LANE_CAPTURE_SDC) $(VIEWS_SCRIPTS)/budgets_ports.tcl \
+  $(VIEWS_SCRIPTS)/budgets_table.py
 	@mkdir -p $(VIEWS_LANE)/budgets
 	$(call views_step,$(VIEWS_LANE)/logs/budgets_func.log,$(call views_budgets,$(VIEWS_LANE),spf_lane,$(VIEWS_LANE_NETLIST),$(LANE_SDC),func))
 	$(call views_step,$(VIEWS_LANE)/logs/budgets_shift.log,$(call views_budgets,$(VIEWS_LANE),spf_lane,$(VIEWS_LANE_NETLIST),$(LANE_SDC),shift))
+	$(call views_step,$(VIEWS_LANE)/logs/budgets_capture.log,$(call views_budgets,$(VIEWS_LANE),spf_lane,$(VIEWS_LANE_NETLIST),$(VIEWS_LANE_CAPTURE_SDC),capture))
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/budgets_table.py --design spf_lane --reference "the lane's registers" \
-	  --mission $(VIEWS_LANE)/budgets/spf_lane_func.sdc --shift $(VIEWS_LANE)/budgets/spf_lane_shift.sdc --out $@
+	  --mission $(VIEWS_LANE)/budgets/spf_lane_func.sdc --shift $(VIEWS_LANE)/budgets/spf_lane_shift.sdc \
+	  --capture $(VIEWS_LANE)/budgets/spf_lane_capture.sdc --out $@
 
 # Top layout, abstract, netlist and parasitics
 $(VIEWS_TOP)/spf_top.gds: $(VIEWS_TOP_GDS)
@@ -135,11 +140,13 @@ $(VIEWS_TOP)/spf_top_%.lib: $(VIEWS_CHECK)/spf_top_%.lib $(VIEWS_CHECK)/routed_%
 	$(views_copy)
 
 # Top port budgets against the measured mean clock arrival
-$(VIEWS_TOP)/spf_top_budgets.rst: $(VIEWS_TOP_NETLIST) $(TOP_SDC) $(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib $(VIEWS_SCRIPTS)/budgets_ports.tcl \
+$(VIEWS_TOP)/spf_top_budgets.rst: $(VIEWS_TOP_NETLIST) $(TOP_SDC) $(VIEWS_TOP_CAPTURE_SDC) $(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib $(VIEWS_SCRIPTS)/budgets_ports.tcl \
   $(VIEWS_SCRIPTS)/budgets_table.py $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/routed_$(corner).tsv)
 	@mkdir -p $(VIEWS_TOP)/budgets
 	$(call views_step,$(VIEWS_TOP)/logs/budgets_func.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),func,$(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib))
 	$(call views_step,$(VIEWS_TOP)/logs/budgets_shift.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(TOP_SDC),shift,$(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib))
+	$(call views_step,$(VIEWS_TOP)/logs/budgets_capture.log,$(call views_budgets,$(VIEWS_TOP),spf_top,$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_CAPTURE_SDC),capture,$(HANDOFF_LANE_VIEWS)/spf_lane_SS.lib))
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/budgets_table.py --design spf_top --reference "the top's port registers" \
-	  --mission $(VIEWS_TOP)/budgets/spf_top_func.sdc --shift $(VIEWS_TOP)/budgets/spf_top_shift.sdc --out $@ \
+	  --mission $(VIEWS_TOP)/budgets/spf_top_func.sdc --shift $(VIEWS_TOP)/budgets/spf_top_shift.sdc \
+	  --capture $(VIEWS_TOP)/budgets/spf_top_capture.sdc --out $@ \
 	  --arrival $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_CHECK)/routed_$(corner).tsv)
