@@ -6,8 +6,9 @@ cases through it, and each fault below was shown with its failing case. Rows
 R1 to R9 come from the first review and S1 to S3 from a second review of the
 changed architecture. Rows C1 to C12 are faults found while the layout was
 closed for sign-off, C13 a fault found in use of release 1.1, C14 and C15
-weaknesses of release 1.2 that release 1.3 closes, and C16 a weakness of the
-command format that release 1.5 closes. Rows E1 to E4 come from a review of
+weaknesses of release 1.2 that release 1.3 closes, C16 a weakness of the
+command format that release 1.5 closes, and C17 a fault of the scan
+constraints that release 1.6 closes. Rows E1 to E4 come from a review of
 the release 1.5 change before its layout. All faults were fixed except R9, C1
 and C12. The last column says which covering runs have passed and which are
 still to be made.
@@ -44,7 +45,7 @@ still to be made.
    * - R5
      - A ``scan_en`` registered at the lane edge becomes a scan flip-flop fed by its scan enable. The lane chains start a cycle late and the first 0 shifted through it drops scan enable for the lane.
      - medium
-     - ``scan_en`` and ``test_mode`` are static buffered nets, never registered, with a ``shift`` budget.
+     - ``scan_en`` and ``test_mode`` are buffered nets, never registered. ``scan_en`` is timed from its port in the ``capture`` mode with the test ports' budget (C17); ``test_mode`` is static and held in every mode.
      - scan shift simulation through all 76 chains (``make scan-shift``), passing on the routed lane of run lane-10 and the routed top of run top-14
    * - R6
      - A 256-address March C- run over the 64-word bounds macro wraps its address, so element r0 w1 reads ones written at an alias address and fails a good macro.
@@ -161,6 +162,11 @@ still to be made.
      - medium
      - Functional ECO 2 of release 1.5: a barred command beat (any of bits 31 to 19 set, but for ``clear`` on ``READ_COUNTERS`` and ``READ_STATUS``) is rejected with no effect of any kind and counted once, and one with a stopping opcode holds ``s_axis_tready`` low for exactly two cycles (*Pauraque-SPF interface*, Command beats). Three registers take the header bits at the accepting edge, so nothing new lies between the ports and the stop decode. Made in metal alone on 47 spares of the spared top, five of them flip-flops (run record eco2-05).
      - bench runs of run record eco2-04, passing on the patched RTL, failing on the release 1.3 and 1.4 RTL, and the release 1.3 and 1.4 benches failing on the patched RTL only at barred commands; hand mutants in run record eco2-04; sign-off of ``spf_top_eco2`` (run record eco2-05)
+   * - C17
+     - Every sign-off mode of both levels held ``scan_en`` by case analysis (0 in ``func``, ``bist`` and ``capture``, 1 in ``shift``), so its input budget timed nothing: no sign-off mode and no mode of the flat timing timed the scan enable tree from the port to the scan flip-flops and clock gates, for setup or hold, although the documents gave it a budget in ``shift``. The only bound was the lane flow's own 13-cycle multicycle, which sign-off does not read.
+     - medium
+     - The ``capture`` mode of both levels leaves ``scan_en`` free, so that it is timed from its port, with 40% of the shift period outside at the top and 50% at the lane, to every scan enable and clock gate test enable, setup and hold, and flat timing in ``capture`` fails unless paths start at ``scan_en``. ``test_mode`` is static, held in every mode and untimed. No path missed, so the layouts are unchanged (run record scan-01).
+     - sign-off timing of the ``capture`` mode at both levels (runs lane-spares-07 and top-eco2-13) and flat timing in ``capture``, both listing the paths from ``scan_en`` and passing; the same flat check fails on the earlier constraints, where no path starts at ``scan_en`` (run record scan-01)
    * - E1
      - A ``STAGE_ACCEPT`` with bit 20 set must reach the ``rejected_commands`` registers, about 290 um east of the header registers, in the cycle after its decode. Three OR levels, an AND, three or four buffers and the counter's next state take 710 to 850 ps of about 550.
      - high

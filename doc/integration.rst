@@ -11,6 +11,29 @@ with BIST collars and 76 scan chains. The port behaviour is given in
 specification*. Each figure in this guide names the run that measured it,
 and *Runs* lists every run with its record.
 
+Release 1.6
+-----------
+
+Release 1.6 hands over the layouts and views of release 1.5 byte for byte:
+the GDS, netlists, SPEF, LEF and Liberty views of both levels and the masks
+are unchanged. Its constraints change for scan test. Until release 1.5 every
+mode held ``scan_en`` by case analysis, so no mode timed it, although its
+budget was given. The ``capture`` mode of both levels now leaves ``scan_en``
+free and times it from its port, with 4,000 ps of the 10 ns shift period
+outside the block, to the scan enable of every scan flip-flop and the test
+enable of every clock gate, for setup and hold (see Port budgets and Scan).
+Drive ``scan_en`` within that budget. ``test_mode`` is static: set it before
+a test and hold it through the test; every mode holds it and none times it.
+The stand-alone SDC of the capture mode of each level
+(``sdc/NAME_capture.sdc``) changes with it.
+
+No path from ``scan_en`` misses. At sign-off its 10,747 pins at the top keep
++4,089.4 ps of setup at SS and +54.6 ps of hold at FF (run top-eco2-13), the
+13,396 of each lane +4,083.0 ps and +12.7 ps (run lane-spares-07), and flat
+timing of the top with its four lanes +4,088.0 ps and +61.2 ps over all
+64,327 (run record scan-01). Every other sign-off figure is that of release
+1.5.
+
 Release 1.5
 -----------
 
@@ -116,8 +139,9 @@ The target has three parts, and each can also be run alone.
 The files land in ``build/handoff/spf_top`` and ``build/handoff/spf_lane``,
 and NAME below stands for ``spf_top`` or ``spf_lane``. The top's GDS already
 holds the four lanes, so you need the lane folder only when you time or
-check the block flat. The hand-off of release 1.5 (run record handoff-06)
-was written from the layouts of the spared lane and the ECO 2 top. Where a
+check the block flat. The hand-off of release 1.6 (run record handoff-07)
+was written from the layouts of the spared lane and the ECO 2 top, which
+are those of release 1.5 (run record handoff-06). Where a
 figure below names runs lane-22 and eco1-13, the clean build of release 1.2
 (commit 57cef8f), it was measured there and holds for release 1.5 unless
 Release 1.5 or Known limitations says otherwise.
@@ -142,8 +166,9 @@ Release 1.5 or Known limitations says otherwise.
        extraction rules, so the three files hold the same parasitics
    * - ``NAME_budgets.rst``, ``budgets/``
      - Port budgets as the constraints give them, in a table and as SDC for
-       the ``func`` and ``shift`` modes. The top's table adds the mean clock
-       arrival at each corner
+       the ``func``, ``shift`` and ``capture`` modes, with the value of each
+       port that a mode holds. The top's table adds the mean clock arrival at
+       each corner
    * - ``sdc/NAME_func.sdc``, ``sdc/NAME_bist.sdc``, ``sdc/NAME_shift.sdc``,
        ``sdc/NAME_capture.sdc``
      - Stand-alone constraints of the routed layout in each mode, with the
@@ -222,11 +247,14 @@ and the test state.
    * - ``test_mode``
      - in
      - 1
-     - 1 in scan test and 0 otherwise. ``scan_out`` is low while it is 0
+     - 1 in scan test and 0 otherwise. ``scan_out`` is low while it is 0.
+       Static: set it before a test and hold it through the test; no
+       mode times it
    * - ``scan_en``
      - in
      - 1
-     - 1 shifts the chains. Hold it at 0 in functional use and BIST
+     - 1 shifts the chains, 0 for the capture edges. Hold it at 0 in
+       functional use and BIST. Timed in the ``capture`` mode
    * - ``scan_in``
      - in
      - 76
@@ -239,7 +267,9 @@ and the test state.
 
 Every input is synchronous to ``clk``. ``test_mode`` and ``scan_en`` are
 buffered but never registered inside the block, and they must stay static
-in functional use and BIST.
+in functional use and BIST. In scan test ``scan_en`` changes between the
+shift and capture edges within its budget (see Port budgets and Scan), and
+``test_mode`` stays static.
 
 Clock and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +332,7 @@ the routed layout at SS.
 
    * - Ports
      - ``func`` and ``bist``, max (ps)
-     - ``shift``, max (ps)
+     - ``shift`` and ``capture``, max (ps)
      - Min (ps)
      - Driver or load
    * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``,
@@ -327,10 +357,20 @@ the routed layout at SS.
      - 4,000
      - 0
      - ``BUFx4_ASAP7_75t_R``
-   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` (in)
+   * - ``rst_n``, ``scan_in`` (in)
      - 296
      - 4,000
      - 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en`` (in)
+     - held at 0
+     - 4,000, timed in ``capture``
+     - 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``test_mode`` (in)
+     - static, held at 0
+     - static, held at 1
+     - untimed
      - ``BUFx4_ASAP7_75t_R``
    * - ``scan_out`` (out)
      - 296
@@ -512,15 +552,20 @@ Scan
 Every flip-flop is a scan flip-flop without asynchronous reset, and the test
 enable of every clock gate is ``scan_en``. Scan test uses ``test_mode``,
 ``scan_en``, the 76 ``scan_in`` and ``scan_out`` ports, and ``clk`` at
-10 ns (100 MHz), which the ``shift`` mode of the constraints times.
+10 ns (100 MHz), which the ``shift`` and ``capture`` modes of the
+constraints time.
 
 #. Set ``test_mode`` to 1. The chain outputs stay low while it is 0.
 #. Set ``scan_en`` to 1 and shift. Chain i runs from ``scan_in[i]`` to
    ``scan_out[i]``.
 #. Set ``scan_en`` to 0 for the capture edges, then shift again. The
    ``capture`` mode of the constraints times the capture edge at 10 ns with
-   ``test_mode`` at 1 and ``scan_en`` at 0. A flip-flop behind a clock gate
-   captures only where the gate's functional enable is 1.
+   ``test_mode`` at 1 and ``scan_en`` free, and times ``scan_en`` from its
+   port to the scan enable of every scan flip-flop and the test enable of
+   every clock gate, 64,327 pins across the top and its four lanes, with
+   4,000 ps outside (Port budgets): change ``scan_en`` no earlier than the
+   mean clock arrival and at most 4,000 ps after it. A flip-flop behind a
+   clock gate captures only where the gate's functional enable is 1.
 #. After the test, set ``test_mode`` and ``scan_en`` to 0, reset the block,
    and load and swap a query set as after power-up.
 

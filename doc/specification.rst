@@ -400,8 +400,11 @@ Ports.
      - not yet run
 
 The lane chain ends are on the lane edge that faces the spine. ``scan_en`` and
-``test_mode`` are static nets from the top ports. They are buffered but not
-registered, and they have a budget in the ``shift`` mode. A registered
+``test_mode`` are nets from the top ports, buffered but not registered.
+``scan_en`` changes between the shift and capture edges and has the test
+ports' budget, 40% of the shift period, timed in the ``capture`` mode (see
+Clocking). ``test_mode`` is static: it is set before a test and held through
+it, every mode holds it by case analysis, and no path from it is timed. A registered
 ``scan_en`` would be a scan flip-flop fed by its scan enable, and the
 first 0 shifted through it would drop scan enable for the whole lane.
 ``scan_in`` and ``scan_out`` at the lane pins are the chain ends themselves.
@@ -417,7 +420,7 @@ flip-flop then takes its functional input, and a flip-flop behind a clock gate
 captures only where the gate's functional enable is 1, because the gate's
 test enable is ``scan_en``. Both levels time capture in the ``capture`` mode
 (``constraints/spf_lane_capture.sdc`` and ``constraints/spf_top_capture.sdc``,
-which read the shift constraints and hold ``scan_en`` at 0), and
+which read the shift constraints and leave ``scan_en`` free), and
 ``make scan-capture`` simulates it on the routed netlists.
 
 Clocking
@@ -445,7 +448,14 @@ every mode.
    * - ``shift``
      - 10 ns
      - ``test_mode`` = 1, ``scan_en`` = 1
-     - Scan chains and the test ports
+     - Scan chains, ``scan_in`` and ``scan_out``
+   * - ``capture``
+     - 10 ns
+     - ``test_mode`` = 1
+     - The capture edge, the scan chains, and ``scan_en`` from its port, with
+       its input budget, to the scan enable of every scan flip-flop and the
+       test enable of every clock gate, setup and hold. The one mode that
+       times ``scan_en``
 
 The clock pin is on the south edge at the channel between the south lanes.
 The trunk runs north up the channel to the middle of the spine, where the top
@@ -569,11 +579,12 @@ has a written reason in the SDC. Beside the case analysis of the mode table in
      - ``bist``
      - Case analysis at BIST, as in the mode table.
 
-The layout flow has a fourth constraint set of its own, the mission clock with
+The layout flow has a constraint set of its own, the mission clock with
 ``scan_en`` free and ``test_mode`` at 1, so that shift paths get hold repair.
-In it the paths to the ``scan_out`` ports and to the lane ``scan_in`` pins get
-the 13 cycles of a shift period (hold at the launch edge), since they change
-only in ``shift``; sign-off does not read that set.
+In it the paths to the ``scan_out`` ports and to the lane ``scan_in`` pins,
+and in the lane the paths from ``scan_en``, get the 13 cycles of a shift
+period (hold at the launch edge), since they change only in scan test, where
+``shift`` and ``capture`` time them at 10 ns; sign-off does not read that set.
 
 The ``rst_n`` to ``s_axis_tready`` path is timed by the two port budgets and
 needs no exception. With 296 ps of input delay and 300 ps of output delay it
@@ -626,7 +637,8 @@ and the lane keeps the rest.
      - 0
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - top ports
-     - 50% of the mode's period (5 ns in ``shift``)
+     - 50% of the mode's period (5 ns in ``shift`` and ``capture``);
+       ``test_mode`` is held in every mode, so its delay times nothing
      - 0
 
 The lane is signed off alone against these budgets, and the top against the

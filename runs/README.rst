@@ -523,6 +523,22 @@ Later runs, on the RTL with the gated output register:
      - -
      - 0 judged
      - 194,887 die
+   * - lane-spares-07
+     - spared lane, whole sign-off with ``--record``, capture mode timing ``scan_en``: SIGNOFF PASS (commit ae5f721, release 1.6)
+     - +26.6
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 29,615 die
+   * - top-eco2-13
+     - ECO 2 top, whole sign-off with ``--record``, capture mode timing ``scan_en``: SIGNOFF OPEN on the drop alone (commit ae5f721, release 1.6)
+     - +21.3
+     - 0
+     - +8.2
+     - -
+     - 0 judged
+     - 194,887 die
    * - flat-01
      - flat timing, func
      - -312.4 SS, -133.6 FF
@@ -618,6 +634,13 @@ and ``eco2-05-net-paths-FF.tsv``. Runs lane-spares-06 and top-eco2-12 are
 the clean build of release 1.5 (``release-1.5-clean-build.rst``), with its
 views in ``handoff-06-release-views.rst`` and its CI rehearsal in
 ``ci-06-rehearsal.rst``.
+
+Release 1.6 times the scan enable from its port in the capture mode, with
+the layouts of release 1.5 unchanged: the fault, the check before and after
+the change and runs lane-spares-07 and top-eco2-13 are in
+``scan-01-scan-enable-timing.rst``, with its views in
+``handoff-07-release-views.rst`` and its CI rehearsal in
+``ci-07-rehearsal.rst``.
 
 The checks that the project writes itself, and the bad inputs they were seen
 to fail on, are in ``checks-01-seen-to-fail.rst``.

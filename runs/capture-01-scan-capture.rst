@@ -12,7 +12,10 @@ Timing
 ``constraints/spf_lane_capture.sdc`` and ``constraints/spf_top_capture.sdc``
 read each level's shift constraints (10 ns clock, ``test_mode`` at 1, the
 test port budgets) and hold ``scan_en`` at 0, so every scan flip-flop takes
-its functional input and every clock gate follows its functional enable. The
+its functional input and every clock gate follows its functional enable.
+Held so, ``scan_en`` itself was timed in no mode; from release 1.6 the
+capture mode leaves it free and times it from its port (run record
+scan-01). The
 frozen constraint files are unchanged, so the layouts of release 1.1 are not
 rebuilt. Both sign-off configurations and ``spf_top_eco1`` have the mode,
 and ``make flat-timing`` times it flat.

@@ -189,3 +189,30 @@ off its tie net, and with its clock put back on the tie net::
 The renaming step of ``make equiv-eco2`` exits 1 when a spare of its table
 is missing from the netlist (seen with a table naming
 ``spare_c99_flop_9``).
+
+Release 1.6
+-----------
+
+Flat timing now fails a mode in which a port that the mode must time starts
+no path. ``make flat-timing FLAT_MODES=capture`` on the parasitics of the
+spared lane and the ECO 2 top, with the capture constraints of commit
+167de0e, which hold ``scan_en`` at 0, exited 2 at both corners (run record
+scan-01)::
+
+    flat_timing: FAIL no max path from scan_en in capture
+    flat_timing: FAIL no min path from scan_en in capture
+    flat_timing: FAIL capture SS
+
+With the capture constraints that leave ``scan_en`` free, it passed with
+64,327 endpoints from ``scan_en``.
+
+The stand-alone SDC step of the hand-off (``make handoff-sdc``), which fails
+when a case analysis, exception or derate of the constraints is missing from
+the SDC that it writes, failed at both levels on the capture constraints
+that free ``scan_en``, before it learned that a later ``unset_case_analysis``
+removes the shift constraints' case::
+
+    sdc_handoff: FAIL spf_lane capture: mode capture: set_case_analysis of /work/main/constraints/spf_lane.sdc line 39 is not in the written SDC
+    sdc_handoff: FAIL spf_top capture: mode capture: set_case_analysis of /work/main/constraints/spf_top.sdc line 41 is not in the written SDC
+
+With the removal logged, all eight modes were written and read back equal.

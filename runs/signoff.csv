@@ -25,13 +25,13 @@ spf_lane_spares,cell_area_um2,7799.02
 spf_lane_spares,core_area_um2,28822.2
 spf_lane_spares,die_area_um2,29614.5
 spf_lane_spares,excepted_endpoints,0
-spf_lane_spares,exceptions,6
+spf_lane_spares,exceptions,5
 spf_lane_spares,hold_slack_ns,0.007306
 spf_lane_spares,period_ns,0.74
 spf_lane_spares,power_mw,101.264
 spf_lane_spares,setup_slack_ns,0.026616
 spf_lane_spares,synth_cells,27915
-spf_lane_spares,timed_endpoints,111063
+spf_lane_spares,timed_endpoints,124459
 spf_lane_spares,wire_length_um,385453
 spf_top,bench_bist_cycles,7718
 spf_top,bench_cycles,9513
@@ -76,13 +76,13 @@ spf_top_eco2,cell_area_um2,10703.5
 spf_top_eco2,core_area_um2,66004.2
 spf_top_eco2,die_area_um2,194887
 spf_top_eco2,excepted_endpoints,128
-spf_top_eco2,exceptions,8
+spf_top_eco2,exceptions,7
 spf_top_eco2,hold_slack_ns,0.008224
 spf_top_eco2,period_ns,0.74
 spf_top_eco2,power_mw,522.316
 spf_top_eco2,setup_slack_ns,0.021319
 spf_top_eco2,synth_cells,32860
-spf_top_eco2,timed_endpoints,116475
+spf_top_eco2,timed_endpoints,127222
 spf_top_eco2,wire_length_um,1.38554e+06
 spf_top_spares,bench_bist_cycles,7718
 spf_top_spares,bench_cycles,9513
